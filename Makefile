@@ -11,3 +11,61 @@ function:
 # LANDING CHECK
 .PHONY: test
 test: function flow-ci
+
+# POWER FEED POINTS
+# The bump model for the IR check follows the power grid, so it is generated from the grid's database.
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/3_pdn.odb scripts/gen_power_sources.tcl
+	$(OPENROAD) scripts/gen_power_sources.tcl
+
+# ROUTED BLOCK CHECKS
+# The floorplan and scan targets again on the routed database, with the start figures only reported.
+.PHONY: check-final
+check-final: $(FINAL_DIR)/mvr.odb
+	$(call run_stage,check_final,scripts/check_floorplan.tcl,CHECK_STAGE=final CHECK_DB=$(FINAL_DIR)/mvr.odb)
+	@grep '^check_floorplan:' $(FLOW_DIR)/logs/check_final.log
+
+# SIGN-OFF
+# From a clean checkout to GDS, then the sign-off command and the own checks. Every step runs, and the target fails
+# if any of them failed.
+OWN_CHECKS := check-final clock-report reset-check
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/mvr.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# CLOCK TREE FIGURES
+# Insertion delay and skew at the registers, and the lead of every macro clock pin, on the sign-off's extracted
+# parasitics when SPEF_DIR names them.
+.PHONY: clock-report clock-report-test
+clock-report: $(FINAL_DIR)/mvr.odb
+	$(call run_stage,clock_report,scripts/clock_report.tcl)
+	@grep '^clock_report:' $(FLOW_DIR)/logs/clock_report.log
+
+# The check must reject a bank whose read clock lags its flops.
+clock-report-test: $(FINAL_DIR)/mvr.odb
+	$(call run_stage,late_macro_clock,tests/cases/late_macro_clock.tcl)
+	@if CHECK_DB=$(FLOW_DIR)/tests/late_macro_clock.odb $(OPENROAD) scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/clock_report_late.log 2>&1; then \
+	    echo "clock-report-test: the check passed a late macro clock"; exit 1; fi
+	@grep 'clock_report: FAIL' $(FLOW_DIR)/logs/clock_report_late.log
+
+# RESET CHECK
+# Four-state Icarus run of the routed netlist: no control output may be unknown after both resets.
+.PHONY: reset-check reset-check-test
+reset-check: $(FINAL_DIR)/mvr.odb
+	tclsh scripts/reset_check.tcl $(FINAL_DIR)/mvr.v build/reset_check/final
+
+# The check must report ms_ready unknown once the flop behind it loses its reset.
+reset-check-test: $(FINAL_DIR)/mvr.odb
+	$(call run_stage,reset_unknown,tests/cases/reset_unknown.tcl,RESET_NETLIST=$(FINAL_DIR)/mvr.v RESET_BAD_NETLIST=build/reset_check/reset_unknown.v)
+	@grep '^reset_unknown:' $(FLOW_DIR)/logs/reset_unknown.log
+	@if tclsh scripts/reset_check.tcl build/reset_check/reset_unknown.v build/reset_check/reset_unknown \
+	    > build/reset_check/reset_unknown.log 2>&1; then \
+	    echo "reset-check-test: the check passed a flop without reset"; exit 1; fi
+	@grep -E '^reset_check: (ms_ready|FAIL)' build/reset_check/reset_unknown.log
+	@grep -q '^reset_check: ms_ready .*x' build/reset_check/reset_unknown.log \
+	    || (echo "reset-check-test: ms_ready was not reported unknown"; exit 1)

@@ -103,7 +103,10 @@ proc first_stages {clock} {
     set pins {}
     foreach cell [all_registers -cells -clock $clock] {
         if {[string match *u_*sync*sync_stage* [get_full_name $cell]]} {
-            lappend pins [get_pins -of_objects $cell -filter "direction == input && name == D"]
+            # A synchroniser stage is left out of the scan chains, and its SI takes its own D net.
+            foreach name {D SI} {
+                lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == $name"]
+            }
         }
     }
     return $pins
@@ -121,6 +124,25 @@ set_false_path -hold -from [get_clocks hclk] -to $core_first
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to $bus_first
 # no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to $bus_first
+
+# Scan chain 7 passes from its hclk flops to its core_clk flops through a lockup latch on hclk. In functional mode
+# scan_en holds every scan flop on D, so a core_clk flop never samples its scan input. The hand-off is bounded like
+# the synchronisers and has no hold relation there; shift mode times it in full. Before scan is stitched, and for
+# the synchronisers' own SI pins, which are bounded above, the set is empty.
+if {$mode eq "func"} {
+    set core_scan_inputs {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -cells -clock core_clk] -filter "name == SI"] {
+        if {[lsearch -exact $core_first $pin] < 0} {
+            lappend core_scan_inputs $pin
+        }
+    }
+    if {[llength $core_scan_inputs]} {
+        # hclk to a core_clk scan input, never sampled in functional mode, bounded to one core period
+        set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $core_scan_inputs
+        # no hold relation between the asynchronous clocks
+        set_false_path -hold -from [get_clocks hclk] -to $core_scan_inputs
+    }
+}
 
 # The AHB bridge's request words (hold_*) and answer words (rsp_*) are held stable from before their toggle is sent
 # until its acknowledge returns, so the other clock samples them two synchroniser cycles later at the earliest.

@@ -1,4 +1,5 @@
-set_thread_count 8
+# Eight threads, or the count a stage is given, so that a rerun repeats exactly.
+set_thread_count [expr {[info exists ::env(OPENROAD_THREADS)] ? $::env(OPENROAD_THREADS) : 8}]
 
 # SLOW AND FAST CORNER LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -89,7 +89,8 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 
 # PLACEMENT
-$(FLOW_DIR)/4_global_place.odb: $(call stamp,$(FLOW_DIR)/3_pdn.odb flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl constraints/mvr.sdc)
+# Global placement is not timing-driven, so the constraints are no input of it.
+$(FLOW_DIR)/4_global_place.odb: $(call stamp,$(FLOW_DIR)/3_pdn.odb flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl)
 	$(call run_stage,4_global_place,flow/global_place.tcl)
 
 $(FLOW_DIR)/5_repair.odb: $(call stamp,$(FLOW_DIR)/4_global_place.odb flow/setup.tcl flow/repair.tcl constraints/mvr.sdc)

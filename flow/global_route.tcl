@@ -16,7 +16,6 @@ set congestion build/flow/reports/8_groute_congestion.rpt
 set route_start [clock seconds]
 global_route -congestion_report_file $congestion -congestion_iterations 50 -allow_congestion -verbose
 puts "groute: routed in [expr {[clock seconds] - $route_start}] s"
-write_db build/flow/8_groute.odb
 
 # CONGESTION BY REGION
 # The CDF channel between the snapshot RAM columns, the bank pair channels and the inner corner of the L are the
@@ -106,6 +105,34 @@ foreach {name box} $regions {
 }
 close $channel
 puts "groute 8_groute: gcell layers at 90% or over and above capacity: [join $summary {; }]"
+
+# REPAIR ON GLOBAL ROUTE PARASITICS
+# The routed wires add load and length that placement estimates missed. Slew and capacitance are repaired first,
+# then setup and hold at both corners together, each followed by legalisation and an incremental route.
+estimate_parasitics -global_routing
+set repair_start [clock seconds]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "groute: [corner_summary 8_groute_before_repair]"
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 20
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental
+puts "groute: repair in [expr {[clock seconds] - $repair_start}] s, [expr {[llength [$block getInsts]] - $before}] cells added"
+
+# FILL
+# Every row is filled before detailed routing, so that the router sees the final cells. Decap cells take the gaps
+# they fit, filler cells the rest.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                      DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db build/flow/8_groute.odb
 
 # TIMING ON GLOBAL ROUTE PARASITICS
 estimate_parasitics -global_routing

@@ -18,3 +18,44 @@ $(FLOW_DIR)/reports/8_groute_congestion.png: $(FLOW_DIR)/8_groute.odb flow/grout
 
 .PHONY: groute
 groute: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/reports/8_groute_congestion.png
+
+# DETAILED ROUTE
+# The router takes every core but one.
+ROUTE_CORES := 14
+$(FLOW_DIR)/9_droute.odb: $(call stamp,$(FLOW_DIR)/8_groute.odb flow/corners.tcl flow/detail_route.tcl)
+	$(call run_stage,9_droute,flow/detail_route.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
+	@grep -E '^droute' $(FLOW_DIR)/logs/9_droute.log
+
+.PHONY: droute
+droute: $(FLOW_DIR)/9_droute.odb
+
+# FINAL VIEWS AND GDS
+# The GDS merge streams the DEF with the platform's layer map and the kit's cell layouts; the SRAM abstracts have no
+# layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+              $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+FINAL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FINAL_DIR)/mvr.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/final.tcl)
+	$(call run_stage,10_final,flow/final.tcl)
+	@grep -E '^final' $(FLOW_DIR)/logs/10_final.log
+
+$(FINAL_DIR)/mvr.gds: $(FINAL_DIR)/mvr.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(FINAL_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mvr -rd in_def=$(FINAL_DIR)/mvr.def \
+	    -rd in_files="$(FINAL_GDS)" -rd seal_file="" -rd out_file=$(FINAL_DIR)/mvr.gds \
+	    -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(FLOW_DIR)/logs/10_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/10_gds.log; exit 1)
+	@grep -E 'ERROR|WARNING' $(FLOW_DIR)/logs/10_gds.log | sort | uniq -c | head
+
+$(FLOW_DIR)/reports/10_final_layout.png: $(FINAL_DIR)/mvr.odb flow/final_images.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(dir $@)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui -exit flow/final_images.tcl \
+	    > $(FLOW_DIR)/logs/final_images.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final_images.log; exit 1)
+
+.PHONY: final
+final: $(FINAL_DIR)/mvr.gds $(FLOW_DIR)/reports/10_final_layout.png

@@ -7,6 +7,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
+# TIE CELLS
+# Synthesis leaves one tie cell for many constant pins (16 of them drove over 50 pins each, run r05, with 3,560 slew
+# misses on their nets). Each constant pin gets a tie cell of its own beside it.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+    repair_tie_fanout -separation 1 $tie_library/$tie_cell/$tie_port
+}
+
 # ELECTRICAL REPAIR
 # scan_en is left free here, so that its tree over every SE pin is repaired like any other net.
 unset_case_analysis [get_ports scan_en]

@@ -67,10 +67,10 @@ module mvr_ahb (
 
   // RESPONSE
   // These two flops take no reset and keep running through either reset: an access cut short by a reset, or
-  // accepted while one is asserted, must end with the two-cycle ERROR and never with OKAY. All four states are legal,
-  // so a random start settles within two cycles.
+  // accepted while one is asserted, must end with the two-cycle ERROR and never with OKAY. With hready high the
+  // bridge is in no wait state of its own, so the state is taken from the bus alone and an unknown start resolves.
   always_ff @(posedge hclk) begin
-    if (hreadyout) begin
+    if (hready | hreadyout) begin
       hreadyout <= ~(start | refuse);
       hresp <= refuse;
     end else if (hresp) begin

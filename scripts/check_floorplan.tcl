@@ -3,6 +3,9 @@ if {[info exists ::env(CHECK_DB)]} {
     set db_file $::env(CHECK_DB)
 }
 read_db $db_file
+
+# On the routed database the start figures (utilization, channel density limits) are only reported.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -83,6 +86,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour] && ![string match TAPCELL* [$master getName]]} {
         dict incr counts $flavour
@@ -90,8 +96,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [polygon_area [$block getCoreAreaPolygon]]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-result [expr {abs($utilization - 52) <= 1.0}] utilization \
-    [format "%.2f%% (cells %.1f, macros %.1f, L core %.1f um2), target 52 +- 1" $utilization $cell_area $macro_area $core_area]
+result [expr {$final || abs($utilization - 52) <= 1.0}] utilization \
+    [format "%.2f%% (cells %.1f, macros %.1f, L core %.1f um2), %s" $utilization $cell_area $macro_area $core_area \
+         [expr {$final ? "routed, fill and decap left out" : "target 52 +- 1 at the start of placement"}]]
 
 # NOTCH
 # No row, fixed cell, pin or strap in the ceded quarter or on its edges. Placed cells are left to the legality check,
@@ -187,7 +194,7 @@ foreach blockage [$block getBlockages] {
         incr limited
     }
 }
-result [expr {![llength $near] && $limited >= 4}] keep-outs \
+result [expr {![llength $near] && ($final || $limited >= 4)}] keep-outs \
     "[llength $near] rows inside a macro halo [lrange $near 0 2], $limited channels limited to 60%"
 
 # PINS

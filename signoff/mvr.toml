@@ -1,4 +1,4 @@
-include = "signoff/mvr.limits.toml"
+include = ["signoff/mvr.limits.toml", "signoff/mvr.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,21 @@
+source flow/corners.tcl
+read_stage build/flow/9_droute.odb
+set block [ord::get_db_block]
+
+# FINAL VIEWS
+# The sign-off reads the database and the GDS; the DEF feeds the GDS merge and the netlist the gate simulations.
+file mkdir build/flow/final
+global_connect
+write_db build/flow/final/mvr.odb
+write_def build/flow/final/mvr.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/flow/final/mvr.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP*} build/flow/final/mvr_pg.v
+
+set counts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_.*} $master {} kind
+    regsub {x[0-9p]+$} $kind {} kind
+    dict incr counts $kind
+}
+puts "final: [llength [$block getInsts]] instances, [dict get $counts FILLER] fillers, [dict get $counts DECAP] decaps"
