@@ -28,13 +28,14 @@ check-final: $(FINAL_DIR)/mvr.odb
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command and the own checks. Every step runs, and the target fails
 # if any of them failed.
-OWN_CHECKS := check-final clock-report reset-check
+OWN_CHECKS := check-final clock-report reset-check scan-shift
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/mvr.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do SPEF_DIR=build/signoff/mvr/parasitics $(MAKE) --no-print-directory $$check \
+	    || status=1; done; \
 	exit $$status
 
 # CLOCK TREE FIGURES
@@ -69,3 +70,30 @@ reset-check-test: $(FINAL_DIR)/mvr.odb
 	@grep -E '^reset_check: (ms_ready|FAIL)' build/reset_check/reset_unknown.log
 	@grep -q '^reset_check: ms_ready .*x' build/reset_check/reset_unknown.log \
 	    || (echo "reset-check-test: ms_ready was not reported unknown"; exit 1)
+
+# SCAN SHIFT
+# Icarus runs on one thread, so the trace gets one too. Each run takes about 22 minutes.
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(FINAL_DIR)/mvr.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	NETLIST=$(FINAL_DIR)/mvr.v SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift openroad -no_init -exit -threads 1 \
+	    scripts/scan_shift.tcl > $(FLOW_DIR)/logs/scan_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/scan_shift.log; exit 1)
+	@grep '^scan_shift:' $(FLOW_DIR)/logs/scan_shift.log
+
+# The shift must fail on chain 3 alone when that chain is cut in the middle.
+scan-shift-test: $(FINAL_DIR)/mvr.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	NETLIST=$(FINAL_DIR)/mvr.v BROKEN_NETLIST=$(FLOW_DIR)/tests/broken_chain.v openroad -no_init -exit -threads 1 \
+	    tests/cases/broken_chain.tcl > $(FLOW_DIR)/logs/broken_chain.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/broken_chain.log; exit 1)
+	@grep '^broken_chain:' $(FLOW_DIR)/logs/broken_chain.log
+	@if NETLIST=$(FLOW_DIR)/tests/broken_chain.v SCAN_SHIFT_DIR=$(FLOW_DIR)/tests/scan_shift openroad -no_init -exit \
+	    -threads 1 scripts/scan_shift.tcl > $(FLOW_DIR)/logs/scan_shift_broken.log 2>&1; then \
+	    echo "scan-shift-test: the shift passed a broken chain"; exit 1; fi
+	@grep '^scan_shift:' $(FLOW_DIR)/logs/scan_shift_broken.log
+	@grep -Eq '^scan_shift: FAIL chain 3: .*[1-9][0-9]* (mismatches|X)' $(FLOW_DIR)/logs/scan_shift_broken.log
+	@test `grep -c '^scan_shift: pass chain' $(FLOW_DIR)/logs/scan_shift_broken.log` -eq 7
+
+# BAD INPUTS
+# Each own check, run on a copy broken on purpose, must fail.
+.PHONY: check-tests
+check-tests: check-floorplan-test clock-report-test reset-check-test scan-shift-test

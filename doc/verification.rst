@@ -51,6 +51,31 @@ The mutant check of the sign-off caught 29 of 30 general mutants and 18 of 20 in
    * - CDF engine, hold_settled never set by an offer
      - a later restore starts one cycle earlier, which the specification allows, since it gives only a lower bound on the start
 
+Reset check
+-----------
+
+``make reset-check`` runs the routed netlist in Icarus with the kit's cell models and our SRAM models, four-state, with every flop starting unknown. Both clocks run, both resets are held low together for their minimum of 20 ns and released, and every input is idle (no valid, hsel low, htrans IDLE, hready and res_ready high, scan_en low, data at zero). From eight core cycles after the release we sample ms_ready, nb_ready, sym_ready and res_valid on 32 core_clk edges, and hreadyout and hresp on 16 hclk edges. Any x or z fails the check. These six outputs decide whether a beat or an AHB transfer moves. res_data, hrdata and scan_out carry data that those outputs qualify, so their unknown bits are counted but do not fail the check. Before the run the check confirms that the cell models give x for an x on a flop's data or scan enable, on a clock gate's enable and on a latch's data, and for a clock edge out of x.
+
+The first run, on the placed netlist of commit 1229439, failed: hreadyout and hresp stayed unknown, because the bridge's response flops take no reset (they must keep running through reset) and their next state depended only on their own. The RTL now takes that state from the bus whenever hready is high, since the bridge then holds no wait state of its own, and the check passes on the synthesised netlist of commit 7fe9aad. ``make reset-check-test`` removes the reset from the flop behind ms_ready and expects the check to report ms_ready unknown; it does.
+
+The check covers one case only: both resets together, released at the same instant, on an idle bus, with 32 cycles watched. Gate-level x can be pessimistic, and the SRAM models take an unknown enable as off, which is optimistic for read data.
+
+Scan shift
+----------
+
+``make scan-shift`` shifts all eight chains at once on the routed netlist in Icarus, with the kit's cell models and our SRAM models (scripts/scan_shift.tcl). The script first traces each chain in OpenROAD from scan_in through SI pins, buffers, inverters and the lockup latch of chain 7 to scan_out. The SDFH has only QN, so a chain inverts when it holds an odd number of flops and inverters. The testbench is generated from the trace. It holds scan_en high, drives core_clk and hclk from one 100 MHz tester clock so that they rise together, and shifts 256 more pseudo-random bits than the longest chain into every chain, with a separate sequence for each. Every bit that has passed a whole chain is compared with the bit applied that many cycles earlier, inverted where the chain inverts. The run fails on a mismatch, on x at scan_out, on a chain that the trace cannot follow from end to end, on a scan flop outside the synchronisers that is on no chain, and on a compile or simulation that does not finish in its time limit.
+
+core_rst_n and hresetn are held high, as the tester holds them in shift. The flops have no reset pin and see the reset only through D, which SE deselects, and every clock gate is open through its SE pin, so the reset level cannot change a shift. The kit's models carry RVT names and are copied under the LVT and SLVT names at run time, with 10 ps on flop and latch outputs, because a zero-delay flop whose clock passes more buffers than its neighbour's would otherwise sample the neighbour's new output. The SDFH, ICG and DLL models match their Liberty functions. Icarus 12 leaves the models' delayed timing-check nets undriven, so the script requires version 13.
+
+``make scan-shift-test`` connects the SI pin of the middle flop of chain 3 to its own D net and expects the run to fail on chain 3 alone. On a netlist written from the placed database of commit 1229439, every chain passed (chain 0 of 3,369 flops inverting, 256 bits compared; chains 1 to 7 of 3,368 flops, 257 bits each; no mismatch, no x), and on the broken copy chain 3 gave 111 mismatches in 257 bits while the other seven passed. Compilation takes about 20 seconds and the shift about 21 minutes on one thread.
+
+The shift does not cover timing (apart from the 10 ps outputs the simulation has no delay, so the shift gives the same bits with the lockup latch removed, and hold on the shift paths is left to the shift-mode timing of the sign-off), capture (no scan_en change, no capture cycle, no ATPG pattern), or the stitching order (the expected lengths come from the netlist under test, so a whole chain stitched in another order passes, and a skipped flop is caught only by the count of flops on no chain). The synchronisers' flops are off the chains and are not exercised.
+
+Clock report
+------------
+
+``make clock-report`` (scripts/clock_report.tcl) gives the insertion delay and skew of core_clk at its registers at both corners, and the lead of each of the 20 macro clock pins over the mean arrival of the flops that feed the macro, on the sign-off's extracted parasitics when SPEF_DIR names them and on the placement estimate otherwise. A macro clock pin that does not lead its flops fails the check (R12). ``make clock-report-test`` puts bank 0's read clock behind eight more buffers and expects the check to fail.
+
 What was not run
 ----------------
 

@@ -167,17 +167,25 @@ foreach macro_clock $macro_clocks {
     incr index
 }
 
-# Second pass with each pin's own measured allowance.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach macro_clock $macro_clocks {
-    set actual [arrival [get_pins [dict get $macro_clock pin]] slow]
-    set target [dict get $macro_clock target]
-    if {abs($actual - $target) > 8} {
-        set allowance [expr {$actual - [lindex [dict get $macro_clock tap] 1]}]
-        set tap [choose_tap $taps [dict get $macro_clock place] [expr {$target - $allowance}]]
-        hang [dict get $macro_clock buffer] $tap [dict get $macro_clock place]
+# Up to three more passes, each with the pin's own measured allowance, since moving a buffer changes its wire.
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    for {set index 0} {$index < [llength $macro_clocks]} {incr index} {
+        set macro_clock [lindex $macro_clocks $index]
+        set actual [arrival [get_pins [dict get $macro_clock pin]] slow]
+        set target [dict get $macro_clock target]
+        if {abs($actual - $target) > 8} {
+            set allowance [expr {$actual - [lindex [dict get $macro_clock tap] 1]}]
+            set tap [choose_tap $taps [dict get $macro_clock place] [expr {$target - $allowance}]]
+            hang [dict get $macro_clock buffer] $tap [dict get $macro_clock place]
+            lset macro_clocks $index [dict replace $macro_clock tap $tap]
+            incr moved
+        }
     }
+    puts "cts: macro clock pass [expr {$pass + 2}] moved $moved taps"
+    if {!$moved} break
 }
 
 # CONSTRAINTS ON THE BUILT TREE

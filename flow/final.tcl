@@ -18,4 +18,7 @@ foreach inst [$block getInsts] {
     regsub {x[0-9p]+$} $kind {} kind
     dict incr counts $kind
 }
+foreach kind {FILLER DECAP} {
+    dict incr counts $kind 0
+}
 puts "final: [llength [$block getInsts]] instances, [dict get $counts FILLER] fillers, [dict get $counts DECAP] decaps"

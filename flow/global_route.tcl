@@ -128,8 +128,14 @@ puts "groute: repair in [expr {[clock seconds] - $repair_start}] s, [expr {[llen
 # FILL
 # Every row is filled before detailed routing, so that the router sees the final cells. Decap cells take the gaps
 # they fit, filler cells the rest.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                      DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills a gap with the threshold flavour of its neighbours, so both flavours are offered.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 write_db build/flow/8_groute.odb

@@ -48,6 +48,34 @@ proc snake {flops} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Within a strip the flops are taken one clock net at a time, the nets in a snake over their centroids in 10 um
+# bands. Neighbours on one chain then mostly share a clock gate, since a shift path between two gated branches
+# carried their whole skew (about 18,850 hold buffers after the tree of run r06 with flops in plain location order).
+proc snake_by_clock {flops} {
+    set groups {}
+    foreach entry $flops {
+        dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    dict for {net members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach entry $members {
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+        }
+        set row [expr {int($y / [llength $members] / $band)}]
+        set column [expr {$x / [llength $members]}]
+        lappend keyed [list $row [expr {$row % 2 ? -$column : $column}] $members]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered {*}[snake [lindex $item 2]]
+    }
+    return $ordered
+}
+
 # Core flops are cut into vertical strips by x, one for each chain.
 set total [expr {[llength $core_flops] + [llength $bus_flops]}]
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -58,7 +86,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$chain == 7} {
         set length [expr {$length - [llength $bus_flops]}]
     }
-    lappend chains [snake [lrange $core_flops $start [expr {$start + $length - 1}]]]
+    lappend chains [snake_by_clock [lrange $core_flops $start [expr {$start + $length - 1}]]]
     incr start $length
 }
 

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # The sign-off's extracted SPEF for each corner where given, else the placement estimate.
 if {[info exists ::env(SPEF_DIR)]} {
     foreach corner {slow fast} {
-        set files [glob -nocomplain $::env(SPEF_DIR)/*$corner*.spef]
+        set files [glob -nocomplain $::env(SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef]
         if {[llength $files] != 1} {
             error "clock_report: no single SPEF for $corner in $::env(SPEF_DIR): $files"
         }

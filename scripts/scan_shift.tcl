@@ -69,30 +69,25 @@ proc next_on_chain {net} {
 
 # Backward from scan_out, used only when the forward trace breaks, so that a broken chain is still simulated
 # against the length that its two ends were stitched for.
-proc trace_back {net} {
+proc trace_back {start} {
     global chained
+    set net [$start getNet]
     set flops 0
     set inversions 0
-    set reached ""
     while {$net ne "NULL"} {
         set driver ""
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                set reached [string map {\\ {}} [$bterm getName]]
-            }
-        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
         }
-        if {$reached ne "" || $driver eq ""} {
+        if {$driver eq ""} {
             break
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         set pin [[$driver getMTerm] getName]
-        if {$pin eq "QN" && [scan_flop $inst]} {
+        if {$pin eq "QN" && [scan_flop $inst] && ![dict exists $chained [$inst getName]]} {
             dict set chained [$inst getName] 1
             incr flops
             incr inversions
@@ -106,6 +101,9 @@ proc trace_back {net} {
             break
         }
         set net [[$inst findITerm $input] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            break
+        }
     }
     return [list $flops $inversions]
 }
@@ -138,7 +136,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$step ne "" && [lindex $step 1] eq "scan_out\[$chain\]"} {
         incr inversions [lindex $step 2]
     } else {
-        lassign [trace_back [$out_bterm getNet]] back_length back_inversions
+        lassign [trace_back $out_bterm] back_length back_inversions
         dict set broken $chain "forward trace stops after $length flops, backward after $back_length"
         incr length $back_length
         incr inversions $back_inversions
@@ -206,8 +204,11 @@ dict for {name direction} $ports {
 }
 
 set bench [open $out_dir/scan_shift_tb.sv w]
-puts $bench [string map [list @CYCLES@ $cycles @LENGTHS@ [join $lengths {, }] @PARITIES@ [join $parities {, }] \
-                             @PORTS@ [join $connections ",\n    "]] {`timescale 1ns/1ps
+set settings {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend settings "length\[$chain\] = [lindex $lengths $chain];" "parity\[$chain\] = [lindex $parities $chain];"
+}
+puts $bench [string map [list @CYCLES@ $cycles @SETTINGS@ [join $settings "\n    "] @PORTS@ [join $connections ",\n    "]] {`timescale 1ns/1ps
 module scan_shift_tb;
 
   localparam int CYCLES = @CYCLES@;
@@ -229,8 +230,7 @@ module scan_shift_tb;
   int first_error [8];
 
   initial begin
-    length = '{@LENGTHS@};
-    parity = '{@PARITIES@};
+    @SETTINGS@
 
     // Each chain takes its own xorshift stream, so that crossed chains differ.
     for (int chain = 0; chain < 8; chain++) begin
@@ -269,6 +269,10 @@ module scan_shift_tb;
       end
       #1 tester_clock = 1'b1;
       #5 tester_clock = 1'b0;
+      if (cycle % 1000 == 999) begin
+        $display("cycle %0d", cycle + 1);
+        $fflush;
+      end
     end
 
     for (int chain = 0; chain < 8; chain++) begin
@@ -283,7 +287,11 @@ endmodule}]
 close $bench
 
 # SIMULATION
-# Icarus keeps X and reads the kit's UDP tables. It runs on one thread.
+# Icarus keeps X and reads the kit's UDP tables. It runs on one thread. Version 12 leaves the models' delayed
+# timing-check nets undriven, so every flop would stay X, and it is refused.
+if {[catch {exec iverilog -V 2>@1} version] || ![regexp {Icarus Verilog version (\d+)} $version -> major] || $major < 13} {
+    error "scan_shift: Icarus Verilog 13 or later is needed, found [lindex [split $version \n] 0]"
+}
 set sources [list $out_dir/scan_shift_tb.sv [file normalize $netlist] $out_dir/cells.v \
                  [file normalize rtl/sram/fakeregfile_64x64.sv] [file normalize rtl/sram/fakeram7_64x256.sv]]
 set start [clock seconds]
