@@ -53,6 +53,7 @@ clock-report-test: $(FINAL_DIR)/mvr.odb
 	    > $(FLOW_DIR)/logs/clock_report_late.log 2>&1; then \
 	    echo "clock-report-test: the check passed a late macro clock"; exit 1; fi
 	@grep 'clock_report: FAIL' $(FLOW_DIR)/logs/clock_report_late.log
+	@grep -E 'clock_report: g_bank.{0,3}0.{0,3}\.u_bank/u_ram/rclk .*behind' $(FLOW_DIR)/logs/clock_report_late.log
 
 # RESET CHECK
 # Four-state Icarus run of the routed netlist: no control output may be unknown after both resets.

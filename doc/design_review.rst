@@ -97,3 +97,12 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - medium
      - First reads fall in even cycles and symbols move in odd ones, and a window that starts in an odd cycle spends its idle cycle first, so blocks still follow every 15 cycles.
      - bench runs table_timing and workload
+
+Status after the first full pass
+--------------------------------
+
+Run r06 took the block through routing and the whole sign-off run.
+
+- R10 is not met. The sign-off's static IR check on the routed block reads 4.20% on VDD and 5.62% on VSS, both at the bank row, against 2%. The floorplan IR check with macro power alone was never run, so the bank row was not spread in time. Spreading it, or a stronger M8/M9 mesh over it, needs a new floorplan and grid.
+- R12 is partly met. Global route has no overflow and the channel holds the hold buffers, and 18 of the 20 macro clock pins lead their flops by 42 to 77 ps at SS. Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS, since their gates sit at the top of the macro column, beyond 60 um of any early tree net.
+- S3 gained a fix found by the four-state reset check. The responder's two flops have no reset, and in a four-state simulation they stayed unknown after reset, because their next state depended only on their own. They now take the bus state whenever hready is high, which a compliant bus gives whenever the bridge holds no wait state of its own. The bench, including ahb_reset, passes.

@@ -76,7 +76,14 @@ Clock report
 
 ``make clock-report`` (scripts/clock_report.tcl) gives the insertion delay and skew of core_clk at its registers at both corners, and the lead of each of the 20 macro clock pins over the mean arrival of the flops that feed the macro, on the sign-off's extracted parasitics when SPEF_DIR names them and on the placement estimate otherwise. A macro clock pin that does not lead its flops fails the check (R12). ``make clock-report-test`` puts bank 0's read clock behind eight more buffers and expects the check to fail.
 
+Netlists
+--------
+
+In the whole sign-off run of run r06 the bench passed on the synthesised and on the routed netlist, from three random starts and from all ones (gatesim, 22 runs), the routed netlist was proved equal to the synthesised one with scan_en at 0 (equiv), and the crossings and structure checks passed. The check of the routed netlist against the RTL (rtl) failed on 4,199 registers and 256 macro inputs. Synthesis renames the bits of unpacked register arrays once their constant bits are removed, so the check pairs the wrong bits. This is a naming fault as far as we can tell, and it stays open until packed arrays or a naming step in synthesis settle it.
+
+The reset check and the scan shift passed on the routed netlist of run r06, and the clock report failed there on snapshot RAMs 1 and 3 (see runs/r06_first_full_pass.rst).
+
 What was not run
 ----------------
 
-The bench has not yet run on the synthesised or the final netlist (the sign-off's gate simulation), and the scan shift and four-state reset simulations are not written yet.
+No ATPG and no capture-mode simulation were run, and no timing simulation of either netlist.

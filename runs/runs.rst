@@ -66,3 +66,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - not routed
      - 156,056 before hold buffers
      - not recorded
+   * - r06 (first full pass, sign-off)
+     - 7fe9aad RTL, 048689e flow
+     - GDS, whole sign-off run
+     - -56.3 (extracted); +4.6 at global route
+     - -0.86
+     - -3.6 (SS), -9.2 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 152,848 after synthesis; 177,830 routed without fill and decap
+     - 25,062 (routed)

@@ -298,7 +298,7 @@ proc enable_source {net} {
     }
     if {$found eq ""} {
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 set found [enable_source [[[$iterm getInst] findITerm A] getNet]]
             }
         }

@@ -2,27 +2,34 @@
 
 `mvr` is the motion-vector and reference rate estimator of an AV1 encoder's mode-decision engine. For each coding block it takes the motion search's best vector for each of the seven reference frames and the neighbours' mode info, prices every way of coding each vector (NEARESTMV, NEARMV with a DRL index, NEWMV against a stack candidate) from CDFs that adapt to the entropy coder's symbols, and returns the cheapest choice for each reference and the best reference. It is built in ASAP7 at 800 MHz with 12 SRAM macros on an L-shaped outline.
 
-![placed layout, run r04](runs/img/placed.png)
+![routed layout, run r06](runs/img/r06_final_layout.png)
 
 ## Targets
 
-Figures from the runs named; placement timing is before the clock tree, with ideal clocks.
+Figures from the whole sign-off run of run r06 (RTL of commit 7fe9aad, flow of commit 048689e) unless another run is named. Paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, 40 ps uncertainty, 5% OCV | +8.3 ps after placement (ideal clocks), -29.3 ps after the clock tree at global route | r04, r05 |
-| hold at SS and FF | 8 ps uncertainty | -458.7 ps at SS, -303.9 ps at FF after the clock tree and global route | r05 |
-| hclk | 2.5 ns, 80 ps uncertainty | met after placement (paths of the bridge) | r04 |
+| core_clk setup, SS | 1.25 ns, 40 ps uncertainty, 5% OCV | -56.3 ps, 47 endpoints (TNS -0.86 ns); +4.6 ps at global route | r06 |
+| hold, SS and FF | 8 ps uncertainty | -3.6 ps at SS (5 endpoints), -9.2 ps at FF (61 endpoints) | r06 |
+| hclk | 2.5 ns, 80 ps uncertainty | met, worst setup +143 ps at SS, worst hold +9.4 ps at FF | r06 |
+| slew and capacitance | Liberty's | 760 pins over the slew limit at SS, one over the capacitance limit | r06 |
+| clock slew at registers | 60 ps (sign-off) | 21 pins over at TT, worst 75.1 ps | r06 |
 | throughput | 8 cycles a block at eight lanes, 15 at six | 15 cycles a block at six lanes | bench workload |
 | latency, descriptor to result | 32 cycles | 28 cycles, largest in the workload | bench workload |
-| outline | L, 52% starting utilisation | 285.6 x 286.2 um, northeast quadrant ceded, 51.99% | r04 |
-| SLVT share | at most 28% of cells | 20.4% of logic cells | r04 |
-| size | 96,000 cells (1.5 times that at synthesis) | 153,348 cells after synthesis | r02 |
-| static IR drop | 2% per rail | not run | |
-| routing | M1 to M7 for signals | global route with no overflow; detailed routing not run | r05 |
-| DRC, LVS, sign-off | | not run | |
+| outline | L, 52% starting utilisation | 285.228 x 286.2 um bounding box, northeast quadrant ceded, 52.01% | r06 |
+| SLVT share | at most 28% of cells | 19.2% of logic cells, routed | r06 |
+| size | 96,000 cells (1.5 times that at synthesis) | 152,848 cells after synthesis, passes | r06 |
+| static IR drop | 2% per rail | VDD 4.20%, VSS 5.62%, both at the bank row | r06 |
+| routing | signals on M1 to M7 | no overflow, no router marker, routing check passes | r06 |
+| DRC, LVS | kit deck, no marker beyond a stock block's | pass | r06 |
+| power | | 107.3 mW at TT on the workload (estimate) | r06 |
 
-The block is not signed off. It has a clock tree and a global route, with hold far from met, and is not yet detail-routed. The lane count is six, chosen from the trial synthesis (run r01), so the throughput that applies is 15 cycles a block, and the locked goal of 8 stays open in signoff/pending. The cell count is about three times the planned 48,000 (see doc/plan.rst, Lane count).
+The block is not signed off. The whole sign-off run of r06 fails on setup and hold by tens of picoseconds, slew, clock slew at 21 registers, IR drop at the bank row, and the check of the netlist against the RTL (a naming fault, see runs/r06_first_full_pass.rst); signoff/pending lists each with its figure. The lane count is six, chosen from the trial synthesis (run r01), so the throughput that applies is 15 cycles a block, and the locked goal of 8 stays open. The cell count is about three times the planned 48,000 (see doc/plan.rst, Lane count).
+
+## RTL freeze
+
+The RTL is frozen at commit 7fe9aad. From there an RTL change needs a reason from a report, a review or a failing test. At freeze the standard cells after the scan swap take 23,106.3 um2 with taps, the 12 SRAMs 8,097.0 um2, and at 52% starting utilisation the L's bounding box is 285.228 um wide and 286.2 um high (core 59,994.6 um2, run r06).
 
 ## Layout of the repository
 
