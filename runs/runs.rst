@@ -76,3 +76,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers; DRC and LVS pass
      - 152,848 after synthesis; 177,830 routed without fill and decap
      - 25,062 (routed)
+   * - r07 (ECO on the routed database, first attempt)
+     - e95b6e0
+     - stopped in detailed routing (DRT-1231)
+     - +5.2 estimated after repair, from -56.3
+     - not reached
+     - +5.0 estimated after repair
+     - n/a
+     - not reached
+     - 769 cells added or resized
+     - not recorded
