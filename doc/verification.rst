@@ -83,6 +83,8 @@ In the whole sign-off run of run r06 the bench passed on the synthesised and on 
 
 The reset check and the scan shift passed on the routed netlist of run r06, and the clock report failed there on snapshot RAMs 1 and 3 (see runs/r06_first_full_pass.rst).
 
+On the routed database of run r06, ``make check-tests`` ran each own check on its broken copy, and each failed as it must: the floorplan check on bank 2 turned to R0, the clock report on bank 0's read clock behind eight buffers (133 ps behind its flops at SS), the reset check with ms_ready unknown, and the scan shift on chain 3 alone (131 mismatches in 257 bits, the other seven chains passing).
+
 What was not run
 ----------------
 
