@@ -27,3 +27,6 @@ export SYNTH_ARGS = -noabc
 # 500 NAND2 equivalents are flattened into their parent, so adder trees and table entries optimise across their ports.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 500
+
+# Register names survive flip-flop mapping (flow/synth.tcl wraps the flow's synthesis script).
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl

@@ -42,7 +42,9 @@ define run_stage
 endef
 
 # SYNTHESIS
-$(SYNTH_RESULTS)/1_synth.odb: $(call stamp,flow/config.mk constraints/mvr.sdc rtl/files.f $(RTL_FILES))
+# Synthesis maps without ABC at a fixed period (flow/config.mk), so the SDC is read from the stages that time the
+# design and is no input of this one.
+$(SYNTH_RESULTS)/1_synth.odb: $(call stamp,flow/config.mk flow/synth.tcl rtl/files.f $(RTL_FILES))
 	@mkdir -p $(FLOW_DIR)/logs
 	@test -n "$(RTL_FILES)" || (echo "flow: rtl/files.f is missing"; exit 1)
 	$(ORFS) clean_synth > /dev/null

@@ -105,11 +105,11 @@ module mvr
   // NEIGHBOUR SCAN TO STACK BUILDER
   logic                   list_valid;
   logic [7:0]             list_tag;
-  logic [2:0]             list_ref;
+  logic [REFS-1:0]        list_hot;        // one-hot reference being read
   logic [3:0]             list_count;
+  logic [STACK-1:0]       list_live;       // entries below the count
   logic [STACK*32-1:0]    list_mv;
-  logic [STACK*11-1:0]    list_weight;
-  logic [STACK-1:0]       list_nearest;
+  logic [STACK*11-1:0]    list_key;        // sort keys
   logic [4:0]             list_flags;      // newmv_seen, col_any, row_any, col_near, row_near
   logic [REFS*5-1:0]      list_adjacent;   // adjacent counts per reference
   logic                   list_release;
@@ -124,11 +124,11 @@ module mvr
     .nb_data      (nb_data),
     .list_valid   (list_valid),
     .list_tag     (list_tag),
-    .list_ref     (list_ref),
+    .list_hot     (list_hot),
     .list_count   (list_count),
+    .list_live    (list_live),
     .list_mv      (list_mv),
-    .list_weight  (list_weight),
-    .list_nearest (list_nearest),
+    .list_key     (list_key),
     .list_flags   (list_flags),
     .list_adjacent(list_adjacent),
     .list_release (list_release),
@@ -149,11 +149,11 @@ module mvr
     .rst          (core_rst_tree),
     .list_valid   (list_valid),
     .list_tag     (list_tag),
-    .list_ref     (list_ref),
+    .list_hot     (list_hot),
     .list_count   (list_count),
+    .list_live    (list_live),
     .list_mv      (list_mv),
-    .list_weight  (list_weight),
-    .list_nearest (list_nearest),
+    .list_key     (list_key),
     .list_flags   (list_flags),
     .list_adjacent(list_adjacent),
     .list_release (list_release),

@@ -12,11 +12,11 @@ module mvr_nbr_scan
 
   output logic                 list_valid,
   output logic [7:0]           list_tag,
-  input  logic [2:0]           list_ref,
+  input  logic [REFS-1:0]      list_hot,
   output logic [3:0]           list_count,
+  output logic [STACK-1:0]     list_live,
   output logic [STACK*32-1:0]  list_mv,
-  output logic [STACK*11-1:0]  list_weight,
-  output logic [STACK-1:0]     list_nearest,
+  output logic [STACK*11-1:0]  list_key,
   output logic [4:0]           list_flags,
   output logic [REFS*5-1:0]    list_adjacent,
   input  logic                 list_release,
@@ -35,6 +35,14 @@ module mvr_nbr_scan
   localparam int COL_ANY = 3;
   localparam int NEWMV_SEEN = 4;
 
+  // Sort key of an entry: its weight, raised by the reference category level
+  // for a nearest candidate, saturating.
+  function automatic logic [10:0] sort_key(input logic [10:0] weight, input logic nearest);
+    logic [11:0] sum;
+    sum = {1'b0, weight} + (nearest ? 12'd640 : 12'd0);
+    return sum[11] ? '1 : sum[10:0];
+  endfunction
+
   function automatic logic [REFS-1:0] ref_hot(input logic [2:0] ref_number);
     logic [REFS-1:0] hot;
     for (int f = 0; f < REFS; f++) begin
@@ -50,6 +58,18 @@ module mvr_nbr_scan
     count[1] = (used[1] & ~used[3]) | (used[5] & ~used[7]);
     count[0] = (used[0] & ~used[1]) | (used[2] & ~used[3]) | (used[4] & ~used[5]) | (used[6] & ~used[7]);
     return count;
+  endfunction
+
+  // Entries that a list of the given used entries holds, as a mask (entry e is
+  // live when e is below the entry count).
+  function automatic logic [STACK-1:0] live_mask(input logic [STACK-1:0] used);
+    logic [3:0]       count;
+    logic [STACK-1:0] live;
+    count = entry_count(used);
+    for (int e = 0; e < STACK; e++) begin
+      live[e] = 4'(e) < count;
+    end
+    return live;
   endfunction
 
   // BEAT INTAKE
@@ -184,7 +204,6 @@ module mvr_nbr_scan
   // The list seen here lacks the appends of the beat in the update stage, so
   // each update is also compared with that beat's two updates and resolved there.
   logic                   copy;            // list handed over last cycle, read buffer loads now
-  logic [REFS-1:0]        list_hot;
   logic [REFS-1:0]        pick_ref [2];
   logic [32:0]            pick_entry [2][STACK];
   logic [STACK-1:0]       pick_used [2];
@@ -197,7 +216,6 @@ module mvr_nbr_scan
   // In the cycle after a hand-over the compare and update stages hold at most
   // the next block's first beats, which find nothing in the list. Their list
   // selects of update 0 then serve the read port, from the fill buffer.
-  assign list_hot = ref_hot(list_ref);
   assign pick_ref[0] = copy ? list_hot : c_ref[0];
   assign pick_ref[1] = c_ref[1];
   assign stale_empty = c_first | (u_valid & u_first);
@@ -562,12 +580,31 @@ module mvr_nbr_scan
   assign read_tag = ~read_tag_n;
 
   // LIST READ PORT
-  logic [4:0]       fill_pick_flags;
-  logic [STACK-1:0] used;
+  // The sort keys and live masks of every list are formed ahead of the
+  // reference select, so that the stack builder's pairwise order sees only the
+  // select (run r06: the adder and the entry count lay behind it on the
+  // critical path).
+  logic [4:0]             fill_pick_flags;
+  logic [STACK-1:0]       used;
+  logic [WEIGHT_BITS-1:0] read_key [REFS][STACK];
+  logic [WEIGHT_BITS-1:0] fill_key [REFS][STACK];
+  logic [STACK-1:0]       read_live [REFS];
+  logic [STACK-1:0]       fill_live [REFS];
 
   assign list_valid = read_full;
   assign list_tag = copy ? fill_tag : read_tag;
   assign list_count = entry_count(used);
+
+  always_comb begin
+    for (int f = 0; f < REFS; f++) begin
+      for (int e = 0; e < STACK; e++) begin
+        read_key[f][e] = sort_key(read_weight[f][e], read_nearest[f][e]);
+        fill_key[f][e] = sort_key(fill_weight[f][e], fill_nearest[f][e]);
+      end
+      read_live[f] = live_mask(read_used[f]);
+      fill_live[f] = live_mask(fill_used[f]);
+    end
+  end
 
   always_comb begin
     fill_pick_flags = '0;
@@ -576,26 +613,32 @@ module mvr_nbr_scan
     end
     used = '0;
     list_flags = '0;
-    list_nearest = '0;
+    list_live = '0;
     list_mv = '0;
-    list_weight = '0;
+    list_key = '0;
     for (int f = 0; f < REFS; f++) begin
       used = used | (read_used[f] & {STACK{list_hot[f]}});
       list_flags = list_flags | (read_flags[f] & {5{list_hot[f]}});
+      list_live = list_live | (read_live[f] & {STACK{list_hot[f]}});
       for (int e = 0; e < STACK; e++) begin
-        list_nearest[e] = list_nearest[e] | (read_nearest[f][e] & list_hot[f]);
         list_mv[e*32 +: 32] = list_mv[e*32 +: 32] | (read_mv[f][e] & {32{list_hot[f]}});
-        list_weight[e*WEIGHT_BITS +: WEIGHT_BITS] = list_weight[e*WEIGHT_BITS +: WEIGHT_BITS] | (read_weight[f][e] & {WEIGHT_BITS{list_hot[f]}});
+        list_key[e*WEIGHT_BITS +: WEIGHT_BITS] = list_key[e*WEIGHT_BITS +: WEIGHT_BITS] | (read_key[f][e] & {WEIGHT_BITS{list_hot[f]}});
       end
       list_adjacent[f*5 +: 5] = copy ? fill_adjacent[f] : read_adjacent[f];
     end
     if (copy) begin
       used = pick_used[0];
       list_flags = fill_pick_flags;
+      list_live = '0;
+      list_key = '0;
+      for (int f = 0; f < REFS; f++) begin
+        list_live = list_live | (fill_live[f] & {STACK{list_hot[f]}});
+        for (int e = 0; e < STACK; e++) begin
+          list_key[e*WEIGHT_BITS +: WEIGHT_BITS] = list_key[e*WEIGHT_BITS +: WEIGHT_BITS] | (fill_key[f][e] & {WEIGHT_BITS{list_hot[f]}});
+        end
+      end
       for (int e = 0; e < STACK; e++) begin
-        list_nearest[e] = pick_entry[0][e][32];
         list_mv[e*32 +: 32] = pick_entry[0][e][31:0];
-        list_weight[e*WEIGHT_BITS +: WEIGHT_BITS] = row_weight[0][e];
       end
     end
   end

@@ -7,11 +7,11 @@ module mvr_stack
 
   input  logic                 list_valid,
   input  logic [7:0]           list_tag,
-  output logic [2:0]           list_ref,
+  output logic [REFS-1:0]      list_hot,
   input  logic [3:0]           list_count,
+  input  logic [STACK-1:0]     list_live,
   input  logic [STACK*32-1:0]  list_mv,
-  input  logic [STACK*11-1:0]  list_weight,
-  input  logic [STACK-1:0]     list_nearest,
+  input  logic [STACK*11-1:0]  list_key,
   input  logic [4:0]           list_flags,
   input  logic [REFS*5-1:0]    list_adjacent,
   output logic                 list_release,
@@ -31,6 +31,7 @@ module mvr_stack
   // LIST SEQUENCING
   logic       busy;
   logic [2:0] ref_q;
+  logic [REFS-1:0] ref_hot_q;  // one-hot copy of ref_q, the list read select
   logic [2:0] slot_q;       // slot of the block being read
   logic [2:0] next_slot;
   logic [3:0] slots_used;
@@ -41,13 +42,14 @@ module mvr_stack
   assign take = list_valid & ~busy & ~slots_used[3];
   assign reading = take | busy;
   assign last_ref = ref_q == 3'(REFS - 1);
-  assign list_ref = ref_q;
+  assign list_hot = ref_hot_q;
   assign list_release = busy & last_ref;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       ref_q <= '0;
+      ref_hot_q <= REFS'(1);
       next_slot <= '0;
       slots_used <= '0;
     end else begin
@@ -59,8 +61,10 @@ module mvr_stack
       end
       if (list_release) begin
         ref_q <= '0;
+        ref_hot_q <= REFS'(1);
       end else if (reading) begin
         ref_q <= ref_q + 3'd1;
+        ref_hot_q <= ref_hot_q << 1;
       end
       slots_used <= slots_used + 4'(take) - 4'(slot_free);
     end
@@ -74,7 +78,9 @@ module mvr_stack
 
   // SORT KEYS AND PAIRWISE ORDER
   // Entry j goes ahead of entry i when its key is higher, or equal and j < i.
-  // Entries past the count trail in list order and become pads.
+  // Entries past the count trail in list order and become pads. The neighbour
+  // scan forms each key (weight, raised by the reference category level for a
+  // nearest candidate, saturating) and the live mask ahead of its select.
   logic [WEIGHT_BITS-1:0] key [STACK];
   logic [STACK-1:0]       live;
   logic [STACK-1:0]       precedes [STACK];   // precedes[i][j]: entry j goes ahead of entry i
@@ -82,10 +88,8 @@ module mvr_stack
 
   always_comb begin
     for (int e = 0; e < STACK; e++) begin
-      logic [WEIGHT_BITS:0] sum;
-      sum = {1'b0, list_weight[e*WEIGHT_BITS +: WEIGHT_BITS]} + (list_nearest[e] ? {1'b0, REF_CAT_LEVEL} : '0);
-      key[e] = sum[WEIGHT_BITS] ? '1 : sum[WEIGHT_BITS-1:0];
-      live[e] = 4'(e) < list_count;
+      key[e] = list_key[e*WEIGHT_BITS +: WEIGHT_BITS];
+      live[e] = list_live[e];
       high_weight[e] = live[e] & (key[e] >= REF_CAT_LEVEL);
     end
     for (int i = 0; i < STACK; i++) begin

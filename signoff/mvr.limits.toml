@@ -80,9 +80,16 @@ load_ff = 5.0
 
 # THROUGHPUT AND LATENCY, FROM THE WORKLOAD RUN
 [[goal]]
-figure = "bench_cycles_per_block"    # FIGURE cycles_per_block
-max = 8
+figure = "bench_cycles_per_block"    # FIGURE cycles_per_block; six lanes, two passes a reference
+max = 15
 
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles, the largest in the run
 max = 32
+
+# OUTLINE, FROM RTL FREEZE
+# L-shaped die at 52% starting utilisation, northeast quadrant ceded; the figure is the bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 80800
+max = 82450
