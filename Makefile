@@ -26,16 +26,18 @@ check-final: $(FINAL_DIR)/mvr.odb
 	@grep '^check_floorplan:' $(FLOW_DIR)/logs/check_final.log
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the sign-off command and the own checks. Every step runs, and the target fails
-# if any of them failed.
-OWN_CHECKS := check-final clock-report reset-check scan-shift
-
+# From a clean checkout to GDS through the ECO stage, then the sign-off command and the own checks. The checks that
+# need no extracted parasitics run beside the sign-off; the clock report reads its parasitics afterwards. Every step
+# runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: final
+	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
-	signoff run signoff/mvr.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do SPEF_DIR=build/signoff/mvr/parasitics $(MAKE) --no-print-directory $$check \
-	    || status=1; done; \
+	$(MAKE) --no-print-directory check-final reset-check scan-shift > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/mvr.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	wait $$own || status=1; \
+	cat $(FLOW_DIR)/logs/own_checks.log; \
+	SPEF_DIR=build/signoff/mvr/parasitics $(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
 # CLOCK TREE FIGURES

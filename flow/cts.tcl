@@ -33,6 +33,135 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES AT THEIR SINKS
+# Run r06 balanced 19,048 registers behind 525 clock gates against the free registers only on average (152 ps of
+# skew at SS). Each gate is moved to the centroid of its own registers, so that its branch starts where its sinks
+# are, and a gate whose registers lie in clusters far apart is cloned, one copy at each cluster. A clone takes the
+# same clock, enable and test enable, so it gates exactly the registers it takes over.
+proc sink_places {net} {
+    set places {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal] && [$term getIoType] ne "INPUT"} continue
+        lassign [[$term getInst] getLocation] x y
+        set master [[$term getInst] getMaster]
+        lappend places [list $term [ord::dbu_to_microns [expr {$x + [$master getWidth] / 2}]] \
+                            [ord::dbu_to_microns [expr {$y + [$master getHeight] / 2}]]]
+    }
+    return $places
+}
+
+proc centroid {places} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+        set sum_x [expr {$sum_x + [lindex $place 1]}]
+        set sum_y [expr {$sum_y + [lindex $place 2]}]
+    }
+    list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+}
+
+# Lloyd's k-means on the sink places, seeded along the longer side of their box.
+proc split_sinks {places count} {
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - $x_low}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - $y_low}]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set fraction [expr {($k + 0.5) / $count}]
+        if {$x_span >= $y_span} {
+            lappend centres [list [expr {$x_low + $fraction * $x_span}] [lindex [centroid $places] 1]]
+        } else {
+            lappend centres [list [lindex [centroid $places] 0] [expr {$y_low + $fraction * $y_span}]]
+        }
+    }
+    for {set iteration 0} {$iteration < 20} {incr iteration} {
+        set groups [lrepeat $count {}]
+        foreach place $places {
+            set best 0
+            set least 1e9
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs([lindex $place 1] - $cx) + abs([lindex $place 2] - $cy)}]
+                if {$distance < $least} {
+                    set least $distance
+                    set best $k
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $place]]
+        }
+        set filled {}
+        foreach group $groups {
+            if {[llength $group]} {
+                lappend filled $group
+            }
+        }
+        set groups $filled
+        set centres [lmap group $groups {centroid $group}]
+        set count [llength $groups]
+    }
+    return $groups
+}
+
+proc place_at {inst point} {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
+        [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+}
+
+set gates_moved 0
+set gate_clones 0
+set gate_list {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend gate_list $inst
+    }
+}
+foreach gate $gate_list {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set places [sink_places $gated]
+    if {![llength $places]} continue
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [expr {min(4, int(ceil($span / 60.0)))}]
+    if {$count < 2 || [llength $places] < 20} {
+        place_at $gate [centroid $places]
+        incr gates_moved
+        continue
+    }
+    set groups [split_sinks $places $count]
+    place_at $gate [centroid [lindex $groups 0]]
+    incr gates_moved
+    set index 1
+    foreach group [lrange $groups 1 end] {
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach place $group {
+            set term [lindex $place 0]
+            $term disconnect
+            $term connect $net
+        }
+        place_at $clone [centroid $group]
+        incr gate_clones
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "cts: $gates_moved clock gates moved to their sinks, $gate_clones clones"
+
 # ROOT AT THE CENTROID
 # The L is its bounding box less the northeast quadrant, so its centroid lies at five twelfths of each side.
 set die [$block getDieArea]
@@ -50,10 +179,13 @@ insert_buffer -net core_clk -load_pins [get_pins [$root getName]/A] -buffer_cell
 
 # CLOCK TREES
 # The root nets keep the default rule, since repair after a tree with the doubled spacing stopped with ODB-0445.
+# Leaves drive at most 10 sinks within 20 um from BUFx8 or larger. Run r06's leaves of up to 15 sinks within 30 um
+# left 21 register clock pins over 60 ps of slew at TT.
 estimate_parasitics -placement
 set tree_start [clock seconds]
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -balance_levels \
+    -repair_clock_nets -apply_ndr none
 puts "cts: tree built in [expr {[clock seconds] - $tree_start}] s"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -89,7 +221,9 @@ proc location {inst} {
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# The nearest tree net in arrival, within 60 um where one is.
+# The nearest tree net in arrival, within 150 um. Snapshot RAMs 1 and 3 found no net early enough within 60 um in
+# run r06 and were clocked 30 and 5 ps after their flops, so a farther, earlier net is taken where the arrival
+# needs it, at 0.1 ps a micron of cost.
 proc choose_tap {taps place goal} {
     lassign $place px py
     set chosen {}
@@ -97,7 +231,7 @@ proc choose_tap {taps place goal} {
     foreach tap $taps {
         lassign $tap net arrival x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
-        set cost [expr {abs($arrival - $goal) + 0.1 * $distance + ($distance > 60 ? 1000 : 0)}]
+        set cost [expr {abs($arrival - $goal) + 0.1 * $distance + ($distance > 150 ? 1000 : 0)}]
         if {$cost < $least} {
             set least $cost
             set chosen $tap
@@ -146,7 +280,7 @@ puts "cts: [llength $taps] ungated tree nets to tap from"
 
 # First pass with the buffer, its wire and any clock gate taken as 25 ps, or 60 ps through a gate. The buffers are
 # made in the database, since insert_buffer refuses nets changed outside the resizer (EST-0104).
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
 foreach macro_clock $macro_clocks {
     set feeding [feeding_clock_pins [dict get $macro_clock inputs]]

@@ -45,13 +45,11 @@ foreach inst $locked {
 }
 
 # REROUTE
-# Every net on a new, resized or moved cell loses its wires and is routed again from fresh guides.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
-    }
+# Every net on a new, resized or moved cell loses its wires and is routed again from fresh guides. So do the nets
+# of every cell within 2 um and one row of such a cell. Run r07 rerouted only the first kind and stopped with
+# DRT-1231 on an untouched flop's SE pin beside a new cell, whose old wires left it no access point.
+proc add_nets {inst} {
+    global touched
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -59,7 +57,54 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [dict size $touched] nets to reroute"
+
+set touched {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    add_nets $inst
+    lappend changed $inst
+}
+set bucket [ord::microns_to_dbu 5.0]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match {FILLER*} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+            dict lappend buckets "$bx $by" $inst
+        }
+    }
+}
+set margin_x [ord::microns_to_dbu 2.0]
+set margin_y [ord::microns_to_dbu 0.27]
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin_x}]
+    set y0 [expr {[$box yMin] - $margin_y}]
+    set x1 [expr {[$box xMax] + $margin_x}]
+    set y1 [expr {[$box yMax] + $margin_y}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $buckets "$bx $by"]} continue
+            foreach near [dict get $buckets "$bx $by"] {
+                set near_box [$near getBBox]
+                if {[$near_box xMax] < $x0 || [$near_box xMin] > $x1 || [$near_box yMax] < $y0 || [$near_box yMin] > $y1} {
+                    continue
+                }
+                dict set neighbours [$near getName] $near
+            }
+        }
+    }
+}
+dict for {name near} $neighbours {
+    add_nets $near
+}
+puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, [dict size $touched] nets to reroute"
 global_route -start_incremental
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -92,3 +137,10 @@ if {[file exists build/flow/reports/11_eco_drc.rpt]} {
     close $channel
 }
 puts "eco 11_eco: [dict size $touched] nets rerouted, $markers router markers left"
+
+# TIMING ON THE NEW WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/eco/11_eco.spef
+read_spef build/flow/eco/11_eco.spef
+puts "eco: after, [corner_summary 11_eco]"
+report_check_types -max_slew -max_capacitance -violators > build/flow/reports/11_eco_electrical.txt

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_stage build/flow/9_droute.odb
+read_stage build/flow/11_eco.odb
 set block [ord::get_db_block]
 
 # FINAL VIEWS

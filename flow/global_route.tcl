@@ -109,9 +109,14 @@ puts "groute 8_groute: gcell layers at 90% or over and above capacity: [join $su
 # REPAIR ON GLOBAL ROUTE PARASITICS
 # The routed wires add load and length that placement estimates missed. Slew and capacitance are repaired first,
 # then setup and hold at both corners together, each followed by legalisation and an incremental route.
+# scan_en is freed from its case analysis for the electrical repair, since its tree over every SE pin is a real
+# path in shift mode (run r06 left 760 slew misses at SS, most on SE pins, to the routed database). The margins
+# leave room for the extracted wires.
 estimate_parasitics -global_routing
 set repair_start [clock seconds]
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -154,3 +159,12 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_wire_length -net * -global_route -summary >> $report
+
+# ENDPOINTS FOR CORRELATION
+# The 100 worst setup endpoints at SS, to compare with the same endpoints on extracted parasitics.
+set channel [open build/flow/reports/8_groute_endpoints.txt w]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    puts $channel [format "%s %.1f" [get_full_name [get_property $path endpoint]] \
+                       [sta::time_sta_ui [get_property $path slack]]]
+}
+close $channel

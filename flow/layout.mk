@@ -29,6 +29,16 @@ $(FLOW_DIR)/9_droute.odb: $(call stamp,$(FLOW_DIR)/8_groute.odb flow/corners.tcl
 .PHONY: droute
 droute: $(FLOW_DIR)/9_droute.odb
 
+# ECO ON THE ROUTED DATABASE
+# Repairs the last picoseconds of setup and hold, and slew, on extracted parasitics. It runs alone: with the sign-off
+# beside it the machine ran out of memory (run r07).
+$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/eco.tcl constraints/mvr.sdc)
+	$(call run_stage,11_eco,flow/eco.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
+	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco.log
+
+.PHONY: eco
+eco: $(FLOW_DIR)/11_eco.odb
+
 # FINAL VIEWS AND GDS
 # The GDS merge streams the DEF with the platform's layer map and the kit's cell layouts; the SRAM abstracts have no
 # layout in the kit and stay empty cells.
@@ -39,7 +49,7 @@ FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 FINAL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FINAL_DIR)/mvr.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/final.tcl)
+$(FINAL_DIR)/mvr.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
 	$(call run_stage,10_final,flow/final.tcl)
 	@grep -E '^final' $(FLOW_DIR)/logs/10_final.log
 

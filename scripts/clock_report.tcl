@@ -51,6 +51,23 @@ foreach corner {slow fast} {
               [dict get {slow SS fast FF} $corner] [llength $values] $low $high [mean $values] [expr {$high - $low}]]
 }
 
+# SKEW ON THE WORST SETUP PATHS
+# Capture minus launch arrival at SS for the 100 worst setup paths between registers; a negative figure costs slack.
+set skews {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set launch_clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "lib_pin_name == CLK"]
+    set capture_clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] -filter "lib_pin_name == CLK"]
+    if {[llength $launch_clock] != 1 || [llength $capture_clock] != 1} continue
+    lappend skews [expr {[arrival $capture_clock slow] - [arrival $launch_clock slow]}]
+}
+if {![llength $skews]} {
+    error "clock_report: no register-to-register path among the 100 worst setup paths"
+}
+puts [format "clock_report: SS skew on the %d worst register setup paths, capture minus launch: %.1f to %.1f ps (mean %.1f)" \
+          [llength $skews] [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [mean $skews]]
+
 # MACRO CLOCK PINS
 set rows 0
 foreach inst [$block getInsts] {
