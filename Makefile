@@ -10,7 +10,7 @@ function:
 
 # LANDING CHECK
 .PHONY: test
-test: function flow-ci
+test: function flow-ci eco-function
 
 # POWER FEED POINTS
 # The bump model for the IR check follows the power grid, so it is generated from the grid's database.
@@ -100,3 +100,21 @@ scan-shift-test: $(FINAL_DIR)/mvr.odb
 # Each own check, run on a copy broken on purpose, must fail.
 .PHONY: check-tests
 check-tests: check-floorplan-test clock-report-test reset-check-test scan-shift-test
+
+# MASKING REVISION
+# The revision's RTL, model and bench are patches on the base (eco/). They are applied to a copy under build/eco/src,
+# so that the base still builds from the committed files, and its sign-off runs from that copy.
+ECO_SRC := build/eco/src
+ECO_FILES := rtl tb model tests constraints signoff doc flow design.json
+
+.PHONY: eco-src eco-function
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_FILES) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+
+eco-function: eco-src
+	cd $(ECO_SRC) && signoff run signoff/mvr_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(CURDIR)/build/signoff/eco_function

@@ -106,3 +106,68 @@ Run r06 took the block through routing and the whole sign-off run.
 - R10 is not met. The sign-off's static IR check on the routed block reads 4.20% on VDD and 5.62% on VSS, both at the bank row, against 2%. The floorplan IR check with macro power alone was never run, so the bank row was not spread in time. Spreading it, or a stronger M8/M9 mesh over it, needs a new floorplan and grid.
 - R12 is partly met. Global route has no overflow and the channel holds the hold buffers, and 18 of the 20 macro clock pins lead their flops by 42 to 77 ps at SS. Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS, since their gates sit at the top of the macro column, beyond 60 um of any early tree net.
 - S3 gained a fix found by the four-state reset check. The responder's two flops have no reset, and in a four-state simulation they stayed unknown after reset, because their next state depended only on their own. They now take the bus state whenever hready is high, which a compliant bus gives whenever the bridge holds no wait state of its own. The bench, including ahb_reset, passes.
+
+Review of the first full pass
+-----------------------------
+
+The routed base revision of run r06 was reviewed for closure. Each finding below names the run that shows its state. Run r08 rebuilt the block from the RTL of commit 4d2cbfe and had reached global route when this table was written, so no finding is yet shown closed on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - core_clk arrives over 473 to 625 ps at SS (152 ps of skew), and the worst setup path has its capture clock 71 ps ahead of its launch. 19,048 registers behind 525 clock gates are balanced against the free registers only on average.
+     - high
+     - Each gate is moved to the centroid of its registers before the tree is built, and cloned (up to four copies) where its registers lie in clusters more than 60 um apart. The tree builder balances levels.
+     - r08 clock tree: 521 gates moved, 79 clones, SS insertion 463.5 to 577.9 ps (114.4 ps of skew), FF 291.7 to 364.5 ps. Skew on the worst setup paths is reported by the clock report, not yet run on r08.
+   * - C2
+     - The worst path gains 60 ps between global route and extraction, so repair at global route works on the wrong figures.
+     - high
+     - Open. A least-squares fit of the estimates' layer and via values against OpenRCX with the sign-off's rules, on three small blocks routed on M2 to M5 (291 to 7,545 cells), moved M2 to M4 capacitance by up to 19% but left the worst path 12 ps optimistic where the platform's values were 2 ps pessimistic, and had no data on M6 and M7. It was not adopted. The fit must come from this block's own routed wires. Global route now writes its 100 worst setup endpoints (8_groute_endpoints.txt) for the comparison with the extracted slack of the same endpoints.
+     - not yet covered
+   * - C3
+     - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
+     - medium
+     - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
+     - r08 global route (slew figures in its report); the shift mode's timing at sign-off not yet run
+   * - C4
+     - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
+     - medium
+     - Repair at global route keeps 15% margins for the extracted wires.
+     - not yet covered on extracted parasitics
+   * - C5
+     - Leaf buffers drive up to 15 sinks, and 21 register clock pins exceed 60 ps of slew at TT.
+     - medium
+     - Leaves of at most 10 sinks within 20 um, on BUFx8 or larger.
+     - not yet covered on extracted parasitics
+   * - C6
+     - Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS (R12).
+     - medium
+     - A macro clock tap may take a tree net up to 150 um away where none nearer is early enough, on a BUFx8.
+     - r08 clock tree: every macro clock pin leads its flops by 35.1 to 77.2 ps at SS (placement estimate)
+   * - C7
+     - Static IR drop of 4.20% (VDD) and 5.62% (VSS) at the bank row against 2%. The M8/M9 straps fill about 30% of those layers, and VSS has 16 pads on the L against VDD's 27.
+     - high
+     - M8 and M9 straps at the layers' maximum width (2.0 um) and a 6.0 um pair pitch, 67% of each layer. The pad lattices are registered on the L so that each rail has 24 pads, at the same 50 um pitch and 16 um size. The bank row stays in place until the sign-off's drop on this grid is known.
+     - not yet covered (needs the routed r08 block)
+   * - C8
+     - The rtl check pairs the wrong bits of unpacked register arrays, so 4,199 registers and 256 macro inputs are reported as differing.
+     - medium
+     - First attempt: synthesis splits nets and names each flip-flop after its bit before dfflibmap. The rtl check on the synthesised netlist of commit 4d2cbfe still reports 4,152 registers and 256 macro inputs (3,808 unmatched, 344 differing, 50 undecided), with c_add still named c_add[0][0] to c_add[0][9]. The constant bits are already gone before that step, so the naming must move ahead of the first optimisation.
+     - open, points listed by the check
+   * - C9
+     - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
+     - high
+     - The nets of every cell within 2 um and one row of a new, resized or moved cell are rerouted too. The stage runs alone as part of make signoff, between detailed routing and the final views.
+     - not yet run
+   * - C10
+     - coverage.dat with this machine's paths was committed at the repository root.
+     - low
+     - Removed and ignored. The coverage check writes it under build/.
+     - commit 4d2cbfe

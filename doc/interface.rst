@@ -422,8 +422,8 @@ Requests that meet
      - ready is low and nothing moves; res_valid is low
    * - AHB access during either reset
      - ERROR response (see AHB)
-   * - REF_MASK write
-     - ignored; reads give 0
+   * - REF_MASK write and a block's bank reads
+     - in the base revision the write is ignored and reads give 0. In the masking revision the write waits until the block's reads are over, and the block uses one mask for all its references (Reference masking revision).
    * - CTRL write while blocks are in flight
      - each block uses CTRL as it stood at its window start
    * - STATUS write-one-to-clear and an event on the same bit
@@ -482,9 +482,9 @@ The slave takes aligned word accesses (hsize 2, haddr[1:0] = 0) at the addresses
      - symbols applied (wraps)
    * - 0x014
      - REF_MASK
-     - R
+     - RW
      - 0
-     - reserved: reads 0, writes are ignored
+     - [6:0] reference mask, bit r for reference r. The base revision reads 0 and ignores writes. The masking revision is described in Reference masking revision.
    * - 0x020
      - WIN_CTRL
      - RW
@@ -497,3 +497,57 @@ The slave takes aligned word accesses (hsize 2, haddr[1:0] = 0) at the addresses
      - bits 32i + 31 to 32i of the 256-bit window word, i = 0 to 7
 
 CTRL resets to precision 2, new_depth 2 and near_depth 3, which are AV1's limits. The deepest setting is 7 for both.
+
+Reference masking revision
+--------------------------
+
+The masking revision lets the rate-control firmware leave references out of the pricing. It differs from the base revision only in REF_MASK and in the result fields of masked references. ID and every other register read the same, and all port timing is the same except that a REF_MASK write can wait, as described below. The base revision reads REF_MASK as 0 and ignores writes to it, so it behaves as the masking revision with the mask at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 6:0
+     - mask
+     - RW
+     - 0
+     - bit r set: reference r (0 LAST to 6 ALTREF) is masked
+   * - 31:7
+     - reserved
+     - R
+     - 0
+     - writes are ignored
+
+The mask is a core_clk register. A core reset clears it, and an AHB reset alone keeps it.
+
+Masked references
+~~~~~~~~~~~~~~~~~
+
+All seven references of a block are priced with one mask value. For each masked reference:
+
+- the schedule keeps the reference's read cycles in the window, but the bank read enables of those cycles are low and the lanes price nothing for it;
+- the result field is stack position 0, mode 3 and rate 2^19 - 1 (field value 0x1FFFFF), as for a reference with no allowed choice, and no signalling cost is added;
+- the reference is never the best reference.
+
+Unmasked references are priced exactly as in the base revision. The window length, the latency and the block rate do not depend on the mask, because the rank unit completes a block on the schedule's own reference-valid bit (rd_valid), which is never masked. Only the bank read enables and their copy that travels with the read (rd_en) are gated.
+
+A block with all seven references masked gives both result beats with its tag and tag-mismatch bit as usual. Its best reference is 7, its best rate is 2^19 - 1, and every reference field is 0x1FFFFF. It counts in BLOCKS and frees its descriptor and stack slot like any other block.
+
+Loading the mask
+~~~~~~~~~~~~~~~~
+
+The mask loads only at the end of a core_clk cycle in which the schedule has no read of any reference, masked or not. A block's reads fill consecutive cycles of its window (Schedule), so the mask never changes between the first and the last read of a block, and each block uses the mask as it stood at its reads.
+
+A REF_MASK write reaches the core registers after the bridge's synchronisers. If the schedule has no read in that cycle, the mask loads at its end and the write is answered like any other register write. Otherwise the registers hold back the acknowledge, and the bridge holds the write with hreadyout low, until the first cycle without a read, in which the mask loads. The wait is at most 7 core_clk cycles at eight lanes. At six lanes it is at most 28, because a window that starts in phase 1 spends its idle cycle first, and so its reads can run straight on into those of a window that starts in phase 0. The OKAY response always follows the load, so a read of REF_MASK after it returns the new value.
+
+At the ports this gives the following bounds for a write:
+
+- a block whose descriptor is accepted after the write's OKAY response uses the new mask;
+- a block whose first result beat moved before the write's address phase uses the old mask;
+- any other block uses either the old or the new mask for all seven references, never a mix.
+
+A write that is waiting when a core reset begins is dropped, and the mask clears to 0. A write that is waiting when an AHB reset alone begins either loads before the core side of the bridge sees the reset or is dropped, and it never loads after the reset ends. In both cases the access is answered with ERROR, as for any access ended by a reset. An access during either reset gets ERROR and leaves the mask unchanged. A write and its read-back in the first cycles after either reset ends are served as usual.

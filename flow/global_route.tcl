@@ -164,7 +164,6 @@ report_wire_length -net * -global_route -summary >> $report
 # The 100 worst setup endpoints at SS, to compare with the same endpoints on extracted parasitics.
 set channel [open build/flow/reports/8_groute_endpoints.txt w]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-    puts $channel [format "%s %.1f" [get_full_name [get_property $path endpoint]] \
-                       [sta::time_sta_ui [get_property $path slack]]]
+    puts $channel [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 close $channel
