@@ -81,7 +81,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - In the masking revision, a masked reference's read enable is low, so a rank unit finishing on the read enable never completes the block.
      - high
      - A separate reference-valid bit from the schedule travels beside the read enable, and the rank unit finishes on it.
-     - mask revision bench (not part of this revision)
+     - masking revision bench, run masking (mask_outcomes: 20 all-masked blocks and every single-reference mask complete within 28 cycles), RTL level only
    * - S3
      - An AHB address phase accepted through another slave's hready while mvr is in reset is answered OKAY after reset, and a write is lost.
      - high
@@ -90,8 +90,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - S4
      - A mask write in mid-block can mask all seven references of that block.
      - medium
-     - The mask register loads only between blocks (rule for the masking revision).
-     - mask revision bench (not part of this revision)
+     - The mask register loads only in a cycle with no bank read, and a write meanwhile waits for its acknowledge.
+     - masking revision bench, run masking (mask_window: writes in every window cycle under back-to-back traffic, each block checked against one mask), RTL level only
    * - S5
      - At six lanes a reference is read in two cycles, so a cost update landing between them prices positions 0 to 5 and 6 to 7 from different table states.
      - medium

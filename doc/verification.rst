@@ -85,6 +85,20 @@ The reset check and the scan shift passed on the routed netlist of run r06, and 
 
 On the routed database of run r06, ``make check-tests`` ran each own check on its broken copy, and each failed as it must: the floorplan check on bank 2 turned to R0, the clock report on bank 0's read clock behind eight buffers (133 ps behind its flops at SS), the reset check with ms_ready unknown, and the scan shift on chain 3 alone (131 mismatches in 257 bits, the other seven chains passing).
 
+Reference masking revision
+--------------------------
+
+The revision's model and bench changes (eco/bench.patch) were written from the specification's REF_MASK section by an engineer who did not write the revision's RTL patch, and run with ``make eco-function`` on the patched copy. The run list gains one entry, masking, since the sign-off command takes at most twelve bench runs. Its four parts can be run alone (+test=mask_window, mask_outcomes, mask_figures, mask_resets):
+
+- mask_window: 500 back-to-back blocks with symbols at full rate and about 150 mask writes, whose address phases fall in all 30 cycles of the two window phases. Each block must match one mask over all seven references, worked out from each write's response and the rule that the mask loads only in a cycle with no bank read. In one run 124 of 151 writes were held, 151 blocks started with a write in flight took the new mask and 142 kept the old.
+- mask_outcomes: 20 blocks with all seven references masked, two of them with a tag mismatch, then each single-reference mask, including one where the masked reference would win. Every block met the 32-cycle bound (largest 28).
+- mask_figures: throughput and latency with no mask and with 0x55, both 15 cycles a block and 28 cycles.
+- mask_resets: a write and a read during a core reset, an AHB reset and both, each answered ERROR with no effect, the first access after each reset, and 16 writes cut by a reset while held.
+
+The base run errors now expects REF_MASK to read back what was written. All 12 runs pass on the patched RTL (seeds 11 to 18 for masking). On the base RTL, errors fails (REF_MASK reads 0) and masking fails with 1,413 errors, each of its parts failing alone. A model that loads the mask as soon as the write arrives disagrees with the patched RTL, and a block made up of old and new masks is reported.
+
+Not covered: no fault was planted in the revision's RTL, so the check that no write is answered inside one block's reads has not been seen to fail. After an AHB reset cuts a held write, blocks that finish before the read-back are accepted with either mask. The 28-cycle bound on a held write is checked only loosely (idle time plus 15 hclk cycles), at six lanes. Coverage, mutants and gate-level simulation of the revision were not run.
+
 What was not run
 ----------------
 

@@ -86,3 +86,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - not reached
      - 769 cells added or resized
      - not recorded
+   * - r08 (rebuild for closure)
+     - 4d2cbfe RTL, afa7de1 flow
+     - global route (detailed route started)
+     - +5.2 at global route
+     - 0
+     - +23.1 (SS), +8.0 (FF) at global route
+     - 0
+     - not routed
+     - 154,182 after synthesis
+     - 23,039.1 after the scan swap
