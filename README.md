@@ -66,6 +66,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
     make signoff       # everything above from a clean checkout, the whole sign-off run and the own checks
     make check-tests   # each own check on a copy broken on purpose, which must fail
     make eco-function  # the masking revision's patches applied to a copy, and its bench
+    make views         # hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check
 
 `make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` took about three hours in its parts (run r06) and now adds the ECO stage; it has not been run as one command. build/ may be a link to a folder elsewhere; it is not part of the repository.
 
