@@ -159,8 +159,8 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
    * - C8
      - The rtl check pairs the wrong bits of unpacked register arrays, so 4,199 registers and 256 macro inputs are reported as differing.
      - medium
-     - First attempt: synthesis splits nets and names each flip-flop after its bit before dfflibmap. The rtl check on the synthesised netlist of commit 4d2cbfe still reports 4,152 registers and 256 macro inputs (3,808 unmatched, 344 differing, 50 undecided), with c_add still named c_add[0][0] to c_add[0][9]. The constant bits are already gone before that step, so the naming must move ahead of the first optimisation.
-     - open, points listed by the check
+     - First attempt: synthesis splits nets and names each flip-flop after its bit before dfflibmap. The rtl check on the synthesised netlist of commit 4d2cbfe still reports 4,152 registers and 256 macro inputs (3,808 unmatched, 344 differing, 50 undecided), with c_add still named c_add[0][0] to c_add[0][9]. Yosys infers memories from the unpacked arrays and widens them (c_add's two words become one of 12 bits), so the bits are renumbered before any naming step. Second attempt, in a trial synthesis: slang's --no-implicit-memories keeps the arrays as registers. The macro inputs then pass, but 13,158 registers differ, because the netlist numbers each array's bits flat (costs[0] to costs[n]) while the check reads the RTL with its arrays as words. Neither attempt is adopted.
+     - open, points listed by the check (runs of commit 4d2cbfe on the synthesised netlists)
    * - C9
      - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
      - high
