@@ -110,7 +110,7 @@ Run r06 took the block through routing and the whole sign-off run.
 Review of the first full pass
 -----------------------------
 
-The routed base revision of run r06 was reviewed for closure. Each finding below names the run that shows its state. Run r08 rebuilt the block from the RTL of commit 4d2cbfe and had reached global route when this table was written, so no finding is yet shown closed on extracted parasitics.
+The routed base revision of run r06 was reviewed for closure. Each finding below names the run that shows its state. Run r08 rebuilt the block from the RTL of commit 4d2cbfe through detailed routing, and its ECO stage extracted the routed block but was stopped in routing, so no finding is yet shown closed by the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +129,13 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
    * - C2
      - The worst path gains 60 ps between global route and extraction, so repair at global route works on the wrong figures.
      - high
-     - Open. A least-squares fit of the estimates' layer and via values against OpenRCX with the sign-off's rules, on three small blocks routed on M2 to M5 (291 to 7,545 cells), moved M2 to M4 capacitance by up to 19% but left the worst path 12 ps optimistic where the platform's values were 2 ps pessimistic, and had no data on M6 and M7. It was not adopted. The fit must come from this block's own routed wires. Global route now writes its 100 worst setup endpoints (8_groute_endpoints.txt) for the comparison with the extracted slack of the same endpoints.
+     - Open. On r08 the estimates are 74 ps optimistic (+5.2 ps at global route, -69.0 ps extracted by the ECO stage). A least-squares fit of the estimates' layer and via values against OpenRCX with the sign-off's rules, on three small blocks routed on M2 to M5 (291 to 7,545 cells), moved M2 to M4 capacitance by up to 19% but left the worst path 12 ps optimistic where the platform's values were 2 ps pessimistic, and had no data on M6 and M7. It was not adopted. The fit must come from this block's own routed wires. Global route now writes its 100 worst setup endpoints (8_groute_endpoints.txt) for the comparison with the extracted slack of the same endpoints.
      - not yet covered
    * - C3
      - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
      - medium
      - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
-     - r08 global route (slew figures in its report); the shift mode's timing at sign-off not yet run
+     - r08: 20 slew misses left on extracted parasitics (r06 760 pins at SS); the shift mode's timing at sign-off not yet run
    * - C4
      - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
      - medium
@@ -165,7 +165,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
      - high
      - The nets of every cell within 2 um and one row of a new, resized or moved cell are rerouted too. The stage runs alone as part of make signoff, between detailed routing and the final views.
-     - not yet run
+     - r08: pin access passed (179 cells changed, 7,131 nets rerouted), but the first routing iteration diverged (5.96 million violations) and was stopped. Open.
    * - C10
      - coverage.dat with this machine's paths was committed at the repository root.
      - low

@@ -1,7 +1,7 @@
-r08: rebuild for closure, through global route
-=============================================
+r08: rebuild for closure, through detailed route
+===============================================
 
-Run r08 rebuilt the block from synthesis with the fixes that the review of the first full pass called for (doc/design_review.rst, C1 to C10): RTL of commit 4d2cbfe, flow of commit afa7de1 (global route of that commit, with the endpoint list written in a unit of 1e-12 ps, since corrected). It reached global route in this record. Detailed routing was started from its database; the ECO stage, the final views and the sign-off run were not reached, so no figure here rests on extracted parasitics.
+Run r08 rebuilt the block from synthesis with the fixes that the review of the first full pass called for (doc/design_review.rst, C1 to C10): RTL of commit 4d2cbfe, flow of commit afa7de1 (global route of that commit, with the endpoint list written in a unit of 1e-12 ps, since corrected). It reached detailed route with no router marker. The ECO stage then ran by hand on the routed database (its make rule would have rebuilt global route, whose script had changed since) and was stopped in its detailed routing, so the final views and the sign-off run were not reached. The only extracted figures are the ECO stage's own, from OpenRCX with the sign-off's rules.
 
 Stage times on 8 threads: synthesis 270 s, global placement 221 s, placement repair 144 s, detailed placement 28 s, clock tree with its repair 657 s, global route with its repair and fill 884 s.
 
@@ -75,9 +75,38 @@ No gcell overflowed. Signal layers are 59 to 81% used over the die and 56 to 76%
      - 30%
      - 67%
 
+Detailed route
+--------------
+
+::
+
+   iteration 0: 45,704 violations (14 min); 1: 9,216 (13 min); 2: 7,429 (9 min); 3: 282 (4 min); 4: 10; 5: 0
+   [INFO DRT-0267] cpu time = 07:25:46, elapsed time = 00:40:41, memory = 26616.14 (MB), peak = 31903.93 (MB)
+   droute 9_droute: 0 router markers left
+
+The stage took 3,009 s on 14 threads, while the landing check ran beside it for part of the time, and peaked at 31.9 GB.
+
+ECO stage
+---------
+
+::
+
+   eco: before, timing 11_eco_before: SS setup -69.0 ps (TNS -616.7), hold 15.2 ps (TNS 0.0); FF setup 217.1 ps (TNS 0.0), hold 0.4 ps (TNS 0.0)
+   [INFO RSZ-0034] Found 20 slew violations.
+   [INFO RSZ-0038] Inserted 32 buffers in 20 nets.
+       0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -68.951 | ... | 31 | u_nbr_scan/u_hit_any\[0\]$_DFF_P_/D
+    final |  0 | 67 | 1 | 5 | 6 | +0.0% |   5.056 | ... |  0 | u_cdf/picked_q\[13\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 96 hold buffers.
+   eco: 179 cells changed, 3451 cells beside them, 7131 nets to reroute
+       Completing 80% with 5959229 violations.
+
+On extracted parasitics the routed block has -69.0 ps of setup at SS, 31 endpoints, where global route estimated +5.2 ps, so the estimates are 74 ps optimistic on this tree (finding C2). Hold is met at both corners before any ECO repair (+15.2 ps at SS, +0.4 ps at FF), which the tree's 5,825 hold buffers and the 8 ps margin gave. Only 20 nets miss the slew limit (r06: 760 pins at SS).
+
+The repair reached +5.1 ps of setup and +5.0 ps of hold on wire-load estimates for the new nets, with 67 cells resized, 5 cloned, 33 buffers and 96 hold buffers. Pin access passed this time (no DRT-1231), with the nets of the 3,451 cells beside the 179 changed ones rerouted too. The first iteration of detailed routing then diverged, at 5.96 million violations by 80%, against 45,704 for the whole block's first iteration, and the stage was stopped after 16 minutes of routing. The cause is not known yet. The next attempt is the one that served elsewhere on this kit: destroy every wire, keep the guides, and route the whole block again.
+
 Not checked
 -----------
 
-- Global route still has only about 5 ps of setup margin, against the 30 ps wanted once the parasitic estimates are right. The estimates were not changed (C2), so the loss to extraction is not yet known for this tree.
+- Global route has only 5.2 ps of setup margin, and extraction takes 74 ps from it. The 30 ps wanted at global route is therefore about 100 ps on the present estimates, or 30 ps once the estimates follow extraction.
 - The grid's drop, the clock slew at the register pins and the skew seen by the worst setup paths need the routed block and were not measured.
 - The rtl check on the synthesised netlist still fails (C8).

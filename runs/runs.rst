@@ -87,12 +87,12 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 769 cells added or resized
      - not recorded
    * - r08 (rebuild for closure)
-     - 4d2cbfe RTL, afa7de1 flow
-     - global route (detailed route started)
-     - +5.2 at global route
+     - 4d2cbfe RTL, afa7de1 flow, ECO stage of 2fe2f97
+     - detailed route; ECO stage stopped in routing (diverged)
+     - -69.0 (extracted, 31 endpoints); +5.2 at global route
      - 0
-     - +23.1 (SS), +8.0 (FF) at global route
+     - +15.2 (SS), +0.4 (FF) extracted
      - 0
-     - not routed
+     - 0 router markers
      - 154,182 after synthesis
      - 23,039.1 after the scan swap
