@@ -86,6 +86,8 @@ Detailed route
 
 The stage took 3,009 s on 14 threads, while the landing check ran beside it for part of the time, and peaked at 31.9 GB.
 
+.. image:: img/r08_droute_layout.png
+
 ECO stage
 ---------
 
