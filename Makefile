@@ -29,11 +29,18 @@ check-final: $(FINAL_DIR)/mvr.odb
 	@grep '^check_floorplan:' $(FLOW_DIR)/logs/check_final.log
 
 # SIGN-OFF
-# From a clean checkout to GDS through the ECO stage, then the sign-off command and the own checks. The checks that
+# Both revisions, one after the other, since each routing stage and each sign-off run takes 17 to 35 GB. The base:
+# from a clean checkout to GDS through the ECO stage, then the sign-off command and the own checks. The checks that
 # need no extracted parasitics run beside the sign-off; the clock report reads its parasitics afterwards. Every step
 # runs, and the target fails if any of them failed.
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory check-final reset-check scan-shift > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
@@ -41,6 +48,20 @@ signoff: final
 	wait $$own || status=1; \
 	cat $(FLOW_DIR)/logs/own_checks.log; \
 	SPEF_DIR=build/signoff/mvr/parasitics $(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
+# The masking revision: its ECO stage on the base's routed database, its final views, its sign-off from the patched
+# copy, the check of what [frozen] cannot name, and the scan shift and reset checks on its netlist.
+MASK_FINAL_DIR := build/eco/flow/final
+signoff-eco: mask-final eco-src
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	(cd $(ECO_SRC) && signoff run signoff/mvr_eco.toml -j $(SIGNOFF_JOBS) --record) || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	tclsh scripts/reset_check.tcl $(MASK_FINAL_DIR)/mvr.v build/reset_check/mask || status=1; \
+	NETLIST=$(MASK_FINAL_DIR)/mvr.v SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift_mask openroad -no_init -exit -threads 1 \
+	    scripts/scan_shift.tcl > $(FLOW_DIR)/logs/scan_shift_mask.log 2>&1 || status=1; \
+	grep '^scan_shift:' $(FLOW_DIR)/logs/scan_shift_mask.log; \
 	exit $$status
 
 # CLOCK TREE FIGURES

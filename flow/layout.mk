@@ -30,10 +30,18 @@ $(FLOW_DIR)/9_droute.odb: $(call stamp,$(FLOW_DIR)/8_groute.odb flow/corners.tcl
 droute: $(FLOW_DIR)/9_droute.odb
 
 # ECO ON THE ROUTED DATABASE
-# Repairs the last picoseconds of setup and hold, and slew, on extracted parasitics. It runs alone: with the sign-off
-# beside it the machine ran out of memory (run r07).
-$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/eco.tcl flow/eco_vt.tcl constraints/mvr.sdc)
-	$(call run_stage,11_eco,flow/eco.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
+# Repairs the last picoseconds of setup and hold, and slew, on extracted parasitics, routes the block globally
+# again, and routes it in detail in a second session, as stages 8 and 9 do. It runs alone: with the sign-off beside
+# it the machine ran out of memory (run r07).
+$(FLOW_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/eco.tcl flow/eco_skew.tcl \
+                                             constraints/mvr.sdc)
+	$(call run_stage,11_eco_groute,flow/eco.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
+	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco_groute.log
+
+$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl flow/eco_vt.tcl \
+                                     constraints/mvr.sdc)
+	$(call run_stage,11_eco,flow/eco_route.tcl,OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=eco \
+	    ECO_IN=$(FLOW_DIR)/11_eco_groute.odb ECO_OUT=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(FLOW_DIR))
 	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco.log
 
 .PHONY: eco

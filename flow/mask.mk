@@ -48,12 +48,23 @@ mask-patch: $(MASK_DIR)/patch.tcl
 # ECO ON THE ROUTED BASE
 # The patch goes onto the base after its own post-route stage, and the whole block is routed again. The router
 # takes every core but one, as in the base.
-$(MASK_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/mask.tcl flow/eco_vt.tcl constraints/mvr.sdc) \
-                        $(MASK_DIR)/patch.tcl
+$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/mask.tcl constraints/mvr.sdc) \
+                               $(MASK_DIR)/patch.tcl
 	@mkdir -p $(MASK_DIR)/logs
+	@echo "flow: mask 11_eco_groute"
+	@OPENROAD_THREADS=$(ROUTE_CORES) /usr/bin/time -f "11_eco_groute %e s" -o $(MASK_DIR)/logs/11_eco_groute.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask.tcl > $(MASK_DIR)/logs/11_eco_groute.log 2>&1 \
+	    || (tail -40 $(MASK_DIR)/logs/11_eco_groute.log; exit 1)
+	@cat $(MASK_DIR)/logs/11_eco_groute.time
+	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_groute.log
+
+# The detailed route in a session of its own, with the base's script.
+$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl flow/eco_vt.tcl \
+                                     constraints/mvr.sdc)
 	@echo "flow: mask 11_eco"
-	@OPENROAD_THREADS=$(ROUTE_CORES) /usr/bin/time -f "11_eco %e s" -o $(MASK_DIR)/logs/11_eco.time \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask.tcl > $(MASK_DIR)/logs/11_eco.log 2>&1 \
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_groute.odb ECO_OUT=$(MASK_DIR)/11_eco.odb \
+	    ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco %e s" -o $(MASK_DIR)/logs/11_eco.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_DIR)/logs/11_eco.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/11_eco.log; exit 1)
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log

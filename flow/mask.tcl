@@ -477,17 +477,17 @@ count_moved placement
 
 # REPAIR
 # As in the base's post-route stage: slew and capacitance with scan_en free, then setup and hold at both corners
-# with the same margins.
+# with the same margins. The base's useful skew is not repeated here, since the clock tree is frozen.
 set before_repair {}
 foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 if {$repair} {
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design -slew_margin 30 -cap_margin 30
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 20 -repair_tns 100
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin 15
 }
 
 # Cells that the repair added or resized join the touched ones for the legalisation.
@@ -555,58 +555,8 @@ if {[info exists ::env(MASK_STOP)]} {
     exit
 }
 
-puts "mask: $destroyed nets unrouted and routed again"
-detailed_route -output_drc build/eco/flow/reports/11_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+puts "mask: $destroyed nets unrouted and routed again globally"
 
-# Every net with two or more pins must have wires, whatever the router's markers say. The stage fails at its end
-# if one has none, once the database is written for inspection.
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-puts "mask: [llength $unrouted] nets with two or more pins have no wires"
-
-# FILL
-set fill_cells {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db build/eco/flow/11_eco.odb
-
-set markers 0
-if {[file exists build/eco/flow/reports/11_eco_drc.rpt]} {
-    set channel [open build/eco/flow/reports/11_eco_drc.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $channel
-}
-puts "mask 11_eco: $destroyed nets rerouted, $markers router markers left"
-
-# TIMING ON THE NEW WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/eco/flow/eco/11_eco.spef
-read_spef build/eco/flow/eco/11_eco.spef
-puts "mask: after, [corner_summary mask_11_eco]"
-report_check_types -max_slew -max_capacitance -violators > build/eco/flow/reports/11_eco_electrical.txt
-
-# VT SWAPS
-source flow/eco_vt.tcl
-puts "mask: after vt swaps, [corner_summary mask_11_eco_vt]"
-report_checks -path_delay max -format full_clock_expanded -digits 1 > build/eco/flow/reports/11_eco_setup.txt
-write_db build/eco/flow/11_eco.odb
-
-if {[llength $unrouted] > 0} {
-    error "mask: [llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
-}
+# The detailed route runs in a session of its own (flow/eco_route.tcl), from the guides in this database, as in the
+# base's post-route stage.
+write_db build/eco/flow/11_eco_groute.odb
