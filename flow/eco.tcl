@@ -22,15 +22,18 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, with scan_en free so that its tree is repaired too, then setup and hold at both
 # corners together. The margins are for the change that the full reroute below brings to wires that the repair
 # did not touch: in run r10 one setup path lost 40 ps, hold at FF lost 12 ps (8 ps of margin to -3.9 ps) and 39
-# pins at SS went over the slew limit after a repair with 15% of margin. Useful skew (flow/eco_skew.tcl) goes in
-# ahead of the setup repair, where the clock tree's imbalance costs a register-to-register path its slack.
+# pins at SS went over the slew limit after a repair with 15% of margin. Run r11 tried 30% and 15 ps: 1,040 slew
+# buffers and 9,777 hold buffers (+2.1% area), some of them on input port paths, and setup at SS fell to -72.5 ps
+# after the reroute (-43.3 ps after the Vt swaps, TNS -499 ps). So hold keeps r10's 8 ps, and slew takes 20%.
+# Useful skew (flow/eco_skew.tcl) goes in ahead of the setup repair, where the clock tree's imbalance costs a
+# register-to-register path its slack.
 remove_fillers
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 source flow/eco_skew.tcl
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 
 # LEGALISATION
 # Untouched cells are locked, so that only new and resized cells move.

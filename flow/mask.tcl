@@ -484,10 +484,10 @@ foreach inst [$block getInsts] {
 }
 if {$repair} {
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 30 -cap_margin 30
+    repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 20 -repair_tns 100
-    repair_timing -hold -hold_margin 15
+    repair_timing -hold -hold_margin 8
 }
 
 # Cells that the repair added or resized join the touched ones for the legalisation.
