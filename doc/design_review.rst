@@ -125,7 +125,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - core_clk arrives over 473 to 625 ps at SS (152 ps of skew), and the worst setup path has its capture clock 71 ps ahead of its launch. 19,048 registers behind 525 clock gates are balanced against the free registers only on average.
      - high
      - Each gate is moved to the centroid of its registers before the tree is built, and cloned (up to four copies) where its registers lie in clusters more than 60 um apart. The tree builder balances levels.
-     - r10 on the sign-off's extraction (own clock report): SS insertion 454.8 to 567.3 ps (112.5 ps of skew, r06 151.6), FF 285.1 to 356.9 ps (71.8 ps). The failing setup path still has its capture clock about 72 ps ahead of its launch, through a context's record gate. Partly covered.
+     - r10 on the sign-off's extraction (own clock report): SS insertion 454.8 to 567.3 ps (112.5 ps of skew, r06 151.6), FF 285.1 to 356.9 ps (71.8 ps). The failing setup path of r06 to r10 had its capture clock about 50 ps ahead of its launch, through a context's record gate. From run r12 the ECO stage adds useful skew where that imbalance costs a register-to-register path its slack (flow/eco_skew.tcl: two BUFx2 ahead of the clock pin of a register captured 30 ps or more before its launch, with ample output setup and input hold slack); r12 moved five registers, among them u_cdf/picked_q[10] and picked_q[13]. Partly covered: the tree itself still balances gated and free branches only on average.
    * - C2
      - The worst path gains 60 ps between global route and extraction, so repair at global route works on the wrong figures.
      - high
@@ -165,7 +165,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
      - high
      - The stage now destroys every signal and clock wire after its repair, routes the block globally again with the global route stage's settings, and routes it all in detail. It counts the nets with two or more pins and no wire and fails on any. It is a make stage (11_eco.odb) between detailed routing and the final views, runs alone on 14 threads, and ends with Vt swaps on the extracted wires, which need no new wire.
-     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list.
+     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list. r11: the detailed route in a session of its own (flow/eco_route.tcl), 30% and 15 ps margins: 9,777 hold buffers and setup -43.3 ps. r12: 20% and 8 ps margins with useful skew, setup +13.7 ps at SS in the stage's own timing, hold -5.3 ps at FF. From r10 on, the stage's detailed route places V1 under V2 with no M2 wire (DRC rule V1.M2.EN.2), in its own session too; open.
    * - C10
      - coverage.dat with this machine's paths was committed at the repository root.
      - low

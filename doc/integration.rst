@@ -77,13 +77,13 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - SS
      - FF
    * - final database (clock report on extracted parasitics)
-     - 454.8 to 567.3 ps, mean 507.0 ps (run r10)
-     - 285.1 to 356.9 ps, mean 315.6 ps (run r10)
+     - 454.0 to 582.9 ps, mean 504.6 ps (run r12)
+     - 284.5 to 361.5 ps, mean 313.9 ps (run r12)
    * - clock tree stage, placement estimate (run r08)
      - 463.5 to 577.9 ps, mean 526.0 ps
      - 291.7 to 364.5 ps, mean 328.1 ps
 
-The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+Run r12's latest registers include the five that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl). The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------

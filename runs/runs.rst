@@ -116,3 +116,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off DRC: 35 M2 stubs missing from the GDS and markers in six rules
      - 173,068 logic cells routed
      - 25,568.9 routed
+   * - r11 (ECO stage, detailed route in its own session, 30% and 15 ps margins)
+     - 4d2cbfe RTL, cc09030 flow
+     - final views; sign-off drc and lvs only
+     - -43.3 (stage's own timing after Vt swaps)
+     - -0.499
+     - -3.5 at FF (stage's own timing)
+     - 0
+     - 0 router markers; sign-off DRC: 25 M2 ends missing from the GDS and markers in the same six rules as r10
+     - 183,077 logic cells routed
+     - not recorded
