@@ -135,7 +135,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
      - medium
      - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
-     - r10: scan_en is repaired at global route and in the ECO stage, but 39 SE pins at SS and 89 at FF still exceed the slew limit after the ECO stage's reroute (r06: 760 at SS). Shift-mode timing met at sign-off (setup and hold in shift mode pass at SS and TT; hold at FF misses as in functional mode).
+     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). Open.
    * - C4
      - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
      - medium
@@ -145,7 +145,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Leaf buffers drive up to 15 sinks, and 21 register clock pins exceed 60 ps of slew at TT.
      - medium
      - Leaves of at most 10 sinks within 20 um, on BUFx8 or larger.
-     - not yet covered: r10's sign-off run was cut off before its clocks check
+     - not yet covered: r12's sign-off finds 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps (r06: 21, worst 75.1 ps). Open.
    * - C6
      - Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS (R12).
      - medium
@@ -155,7 +155,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Static IR drop of 4.20% (VDD) and 5.62% (VSS) at the bank row against 2%. The M8/M9 straps fill about 30% of those layers, and VSS has 16 pads on the L against VDD's 27.
      - high
      - M8 and M9 straps at the layers' maximum width (2.0 um) and a 6.0 um pair pitch, 67% of each layer. The pad lattices are registered on the L so that each rail has 24 pads, at the same 50 um pitch and 16 um size. The bank row stays in place until the sign-off's drop on this grid is known.
-     - r10: the IR tool's log in the sign-off run reads 2.12% on VDD (r06 4.20%) before the check gave its verdict; VSS not reached. Open, 0.12 points over on VDD; spreading the bank row is the remaining remedy.
+     - r12's sign-off: VDD 2.12% (14.8 mV) at bank 7 beside the inner corner of the L, VSS 1.93% (13.5 mV), against r06's 4.20% and 5.62%. Open, 0.12 points over on VDD; spreading the bank row away from the inner corner is the remaining remedy.
    * - C8
      - The rtl check pairs the wrong bits of unpacked register arrays, so 4,199 registers and 256 macro inputs are reported as differing.
      - medium

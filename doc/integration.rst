@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline, pins, power grid and clock tree, and they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r10, the base revision's best routed database, unless another run is named. The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r12, the base revision's best routed database, unless another run is named. The block is not signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -159,11 +159,11 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
    * - VDD
      - 24
      - 2% of the rail
-     - 2.12% (14.8 mV) in the IR tool's log of run r10, before the check gave its verdict
+     - 2.12% (14.8 mV) at bank 7 beside the inner corner of the L (run r12), over the limit
    * - VSS
      - 24
      - 2% of the rail
-     - not yet measured
+     - 1.93% (13.5 mV) (run r12)
 
 The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT was not recorded on the final database. Run r06 gave 107.3 mW, an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
@@ -202,8 +202,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- The block is not signed off. In run r10 setup misses by 11.2 ps on one path and hold by 5.6 ps at FF on six, 39 to 89 pins exceed the slew limit, the GDS misses 35 M2 stubs of the database and DRC finds markers in six rules. The pending list of the sign-off holds each with its figure.
+- The block is not signed off. In run r12 setup is met at every corner, but hold misses by 7.3 ps at FF on seven endpoints (one of them an input port path from sym_data[6]) and 1.9 ps at TT on one, 30 pins exceed the slew limit at FF, 11 register clock pins exceed 60 ps of clock slew at TT, VDD drops 2.12%, the GDS misses 35 M2 wire ends of the database and DRC finds markers in six rules. The pending list of the sign-off holds each with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are our model, not the chip's bump map.
-- The timing models and the other hand-off views have not been written from a routed database.
-- The masking revision's layout has not been built. Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against the base's routed database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.
+- The base revision's hand-off views were written from run r12's final database and the sign-off's parasitics (`make views`), and their check passed. The masking revision's views have not been built.
+- The masking revision's layout has not been built: its ECO stage ran on r12 up to the global route (190 cells added, 8 of them flops, 95 removed, 6 existing instances moved). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against the base's routed database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -5,7 +5,8 @@ Run r12 ran the ECO stage of commit f77c45f on r08's routed database (RTL of com
 slew and capacitance margins, 20 ps setup and 8 ps hold, useful skew on the registers captured well before their
 launch (flow/eco_skew.tcl), a new global route, and the detailed route in a session of its own (flow/eco_route.tcl).
 It then built the final views and ran the whole sign-off (``signoff run signoff/mvr.toml -j 12 --record``) with the
-own checks beside it and the clock report on the sign-off's parasitics.
+own checks beside it and the clock report on the sign-off's parasitics. The sign-off run was stopped after 94 minutes,
+at the end of the working session, before its routing, levels, goals and faults checks; it has no verdict line.
 
 The detailed-route session stopped after the fill with STA-0341 (incomplete command), because flow/eco_route.tcl was
 edited (commit ac8e6ab, the stack count) while the session was still reading it. The routed and filled database had
@@ -46,12 +47,70 @@ r10: the repair leaves 8 ps, and the reroute takes 13 ps.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, bench, coverage, placement, crossings, equiv, mutants, gatesim, grid, power, parasitics, corners, macros, exceptions, constrained, sdc
+     - pass
+   * - slack
+     - fail: setup met at SS (+13.7 ps), TT (+172.8 ps) and FF (+241.5 ps) in func and shift, so the setup pending row is removed; hold -7.3 ps at FF on 7 of 56,000 endpoints (TNS -21 ps) and -1.9 ps at TT on one, worst sym_data[6] to u_cdf/g_context[62].u_context.selected
+   * - electrical
+     - open: 30 pins over 320 ps at FF, worst 332.6 ps on SE pins of u_cdf/u_snap1/rdata; none at SS or TT; no capacitance miss
+   * - clocks
+     - open: 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps at u_cdf/g_context[63].u_context.upward
+   * - ir
+     - open: VDD 2.12% (14.8 mV) at g_bank[7].u_bank/u_ram (137.948, 157.056 um), beside the inner corner of the L; VSS 1.93% (13.5 mV) passes
+   * - drc
+     - open: 35 M2 wire ends missing from the GDS; V1.M2.EN.2 (42,555), M3.S.6 (4,055), M2.S.6 (741), V1.S.3 (20), M4.S.2 (6) and M2.S.2 (2) in the 169 sampled windows
+   * - lvs
+     - open: the same 35 M2 wire ends (gds/wires)
+   * - rtl
+     - open: the naming fault, as in r10
+   * - routing, levels, goals, faults
+     - not reached: the run was stopped after 94 minutes at the end of the working session, so it has no verdict line and wrote no record
+
+The hold misses at FF are input port paths from sym_data[6] into three CDF contexts, u_desc's queue scan path and one
+context record to a lane cost entry. Setup at SS equals the ECO stage's own figure to 0.1 ps.
 
 Own checks
 ----------
 
-OWN_CHECKS
+::
+
+   check_floorplan: pass utilization: 55.90% (cells 25582.5, macros 8097.0, L core 60247.0 um2), routed, fill and decap left out
+   check_floorplan: pass vt: SLVT 18.5% of 173255 cells (LVT 141119, RVT 0), limit 28%
+   check_floorplan: pass chains: lengths 3369 3369 3369 3369 3369 3369 3369 3369, 0 scan flops off the chains
+   reset_check: pass
+   scan_shift: all 8 chains shift on build/flow/final/mvr.v
+   clock_report: SS core_clk at 26876 registers, insertion 454.0 to 582.9 ps (mean 504.6), skew 128.9 ps
+   clock_report: FF core_clk at 26876 registers, insertion 284.5 to 361.5 ps (mean 313.9), skew 77.0 ps
+   clock_report: u_cdf/u_snap1/u_ram/clk               791 flops, SS pin 434.5 ps, ahead by 87.5 ps, FF pin 250.9 ps, ahead by 73.5 ps
+   clock_report: pass, every macro clock pin leads its flops on build/flow/final/mvr.odb
+   check_views: pass mvr: 697 ports against mvr.lef and mvr_SS.lib, mvr_FF.lib
+
+The skew at SS rose from 112.5 ps (r10) to 128.9 ps, because the registers clocked later on purpose are counted
+too. The views (GDS, LEF abstract, Liberty at SS and FF written one corner a session, netlists, SPEF, SDC per mode)
+were built from r12 with ``make views``, and their check passed.
+
+Masking revision on r12
+-----------------------
+
+The masking stage (flow/mask.tcl) ran on r12's database up to the global route, beside the sign-off run, in 581 s:
+
+::
+
+   mask: patch of 182 cells and 8 flops on 31 endpoints
+   mask: 190 cells added, 8 of them flops, 23 pins patched, 95 cells removed
+   mask: chains after, 3370 3370 3370 3370 3370 3370 3370 3370
+   mask: 2 existing instances moved after placement
+   mask: 6 existing instances moved after repair
+   [INFO RSZ-0038] Inserted 123 buffers in 104 nets.
+   [INFO RSZ-0032] Inserted 326 hold buffers.
+   mask: 683 cells changed, 2898 nets changed
+
+Its detailed route was not run: it needs 25 to 31 GB, and the base's sign-off run held 11 to 20 GB of the machine's 47.
 
 .. image:: img/r12_final_layout.png
    :width: 600

@@ -126,3 +126,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers; sign-off DRC: 25 M2 ends missing from the GDS and markers in the same six rules as r10
      - 183,077 logic cells routed
      - not recorded
+   * - r12 (ECO stage with useful skew and 20% and 8 ps margins, whole sign-off)
+     - 4d2cbfe RTL, f77c45f flow
+     - sign-off run, stopped before its last checks
+     - +13.7 (sign-off, met at every corner)
+     - 0
+     - -7.3 at FF (7 endpoints), -1.9 at TT (1), met at SS
+     - 0
+     - 0 router markers, no unrouted net; sign-off DRC: 35 M2 ends missing from the GDS and markers in the same six rules as r10
+     - 173,255 logic cells routed
+     - 25,582.5 routed
