@@ -1,15 +1,20 @@
 # DETAILED ROUTE OF A POST-ROUTE ECO, IN A SESSION OF ITS OWN
 # The ECO stage (flow/eco.tcl) and the masking stage (flow/mask.tcl) repair, legalise, unroute every signal and clock
-# net and route the block globally, and write that database. This session reads it and routes in detail from the
-# guides in the database, as stages 8 and 9 do. Run r10 routed in detail in the session of its global route, and
-# its router put 143,246 V1 vias straight under V2 vias with no M2 wire between them, against none in the databases
-# of stage 9 and run r09. The sign-off's deck flags that pattern as V1.M2.EN.2 (the two vias' M2 pads enclose V1 by
-# exactly 5 nm). Run r11, routed in this session of its own, still has 149,351 of them, so the session was not the
-# cause; its guides at the pins equal stage 8's, and the cause is open. The count below is a figure for the run
-# record and fails nothing: the sign-off's drc check judges the layout.
+# net and route the block globally, and write that database. This session reads it, routes in detail from the
+# guides in the database, as stages 8 and 9 do, fills, writes the routed database and extracts its parasitics into
+# a SPEF file. The timing and the Vt swaps run in a session of their own (flow/eco_timing.tcl), which reads the
+# routed database and this SPEF file.
+#
+# The database is written before the extraction and never after it. The extraction rewrites every net's wire in
+# memory as an ordered tree and drops the router's patches (297,110 small M2 rectangles on stage 9's database, 0
+# after an extraction in a scratch session). Runs r10 to r12 wrote the database once more after their extraction
+# and Vt swaps, so their layouts lost the patches: the sign-off's deck then found V1 enclosed by the two vias' M2
+# pads alone (V1.M2.EN.2, 42,555 in r12's sampled windows) and spacing markers beside them, which the router had
+# not left. Run r09 wrote its database before its extraction and passed those rules.
 #
 # Environment: ECO_TAG (eco or mask, the prefix of the log lines), ECO_IN (the globally routed database), ECO_OUT
-# (the routed database) and ECO_DIR (the flow folder of the revision, for reports and parasitics).
+# (the routed database), ECO_DIR (the flow folder of the revision, for reports and parasitics; the SPEF file is
+# ECO_DIR/eco/11_eco.spef).
 source flow/corners.tcl
 foreach name {ECO_TAG ECO_IN ECO_OUT ECO_DIR} {
     if {![info exists ::env($name)]} {
@@ -41,6 +46,16 @@ if {[llength $unguided] > 0 || $wired > 0} {
     error "eco_route: [llength $unguided] nets without a guide (such as [lrange $unguided 0 4]), $wired with wires"
 }
 
+# Pin access as at stage 9 (flow/pin_access.tcl): the access points that stage 9 stored are cleared, and the
+# router computes them afresh. The stage fails if one is left.
+source flow/pin_access.tcl
+set cleared [clear_pin_access $block]
+set stored [stored_pin_access $block]
+if {$stored > 0} {
+    error "eco_route: $stored instances or pins keep stored access points"
+}
+puts "$tag: stored pin access cleared on $cleared instances"
+
 set route_start [clock seconds]
 detailed_route -output_drc $dir/reports/11_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "$tag: routed in detail in [expr {[clock seconds] - $route_start}] s"
@@ -56,38 +71,6 @@ foreach net [$block getNets] {
     }
 }
 puts "$tag: [llength $unrouted] nets with two or more pins have no wires"
-
-# V1 under V2 with no M2 wire between them, counted over every wire. A point that repeats the last one (as a
-# freshly routed wire has after a via) is no wire; run r11's first count reset on it and read 0.
-set stacked 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last_via ""
-    set last_point {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} break
-        if {$op == $odb::dbWireDecoder_TECH_VIA} {
-            set via [[$decoder getTechVia] getName]
-            if {[lsort [list $via $last_via]] eq {VIA12 VIA23}} {
-                incr stacked
-            }
-            set last_via $via
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-            if {$point ne $last_point} {
-                set last_via ""
-            }
-            set last_point $point
-        } elseif {$op != $odb::dbWireDecoder_ITERM && $op != $odb::dbWireDecoder_BTERM} {
-            set last_via ""
-        }
-    }
-}
-puts "$tag: $stacked V1 vias stacked under V2 with no M2 wire"
 
 # FILL
 set fill_cells {}
@@ -113,20 +96,12 @@ if {[file exists $dir/reports/11_eco_drc.rpt]} {
 }
 puts "$tag 11_eco: $markers router markers left"
 
-# TIMING ON THE NEW WIRES
+# PARASITICS OF THE NEW WIRES
+# After the database is written, since the extraction rewrites the wires in memory (see above).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/eco/11_eco.spef
-read_spef $dir/eco/11_eco.spef
-puts "$tag: after, [corner_summary ${tag}_11_eco]"
-report_check_types -max_slew -max_capacitance -violators > $dir/reports/11_eco_electrical.txt
-
-# VT SWAPS
-source flow/eco_vt.tcl
-puts "$tag: after vt swaps, [corner_summary ${tag}_11_eco_vt]"
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $dir/reports/11_eco_setup.txt
-report_checks -path_delay min -format full_clock_expanded -digits 1 > $dir/reports/11_eco_hold.txt
-write_db $::env(ECO_OUT)
+puts "$tag: parasitics written to $dir/eco/11_eco.spef"
 
 if {[llength $unrouted] > 0} {
     error "$tag: [llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"

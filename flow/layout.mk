@@ -38,10 +38,17 @@ $(FLOW_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corner
 	$(call run_stage,11_eco_groute,flow/eco.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
 	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco_groute.log
 
-$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl flow/eco_vt.tcl \
-                                     constraints/mvr.sdc)
-	$(call run_stage,11_eco,flow/eco_route.tcl,OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=eco \
-	    ECO_IN=$(FLOW_DIR)/11_eco_groute.odb ECO_OUT=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(FLOW_DIR))
+$(FLOW_DIR)/11_eco_route.odb: $(call stamp,$(FLOW_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl \
+                                           flow/pin_access.tcl constraints/mvr.sdc)
+	$(call run_stage,11_eco_route,flow/eco_route.tcl,OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=eco \
+	    ECO_IN=$(FLOW_DIR)/11_eco_groute.odb ECO_OUT=$(FLOW_DIR)/11_eco_route.odb ECO_DIR=$(FLOW_DIR))
+	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco_route.log
+
+# Timing and Vt swaps read the routed database and its SPEF file, in a session with no extraction.
+$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_route.odb flow/corners.tcl flow/eco_timing.tcl \
+                                     flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
+	$(call run_stage,11_eco,flow/eco_timing.tcl,ECO_TAG=eco ECO_IN=$(FLOW_DIR)/11_eco_route.odb \
+	    ECO_OUT=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(FLOW_DIR))
 	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco.log
 
 .PHONY: eco

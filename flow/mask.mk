@@ -59,12 +59,24 @@ $(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_groute.log
 
 # The detailed route in a session of its own, with the base's script.
-$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl flow/eco_vt.tcl \
-                                     constraints/mvr.sdc)
+$(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl \
+                                           flow/pin_access.tcl constraints/mvr.sdc)
+	@echo "flow: mask 11_eco_route"
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_groute.odb \
+	    ECO_OUT=$(MASK_DIR)/11_eco_route.odb ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco_route %e s" \
+	    -o $(MASK_DIR)/logs/11_eco_route.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_DIR)/logs/11_eco_route.log 2>&1 \
+	    || (tail -40 $(MASK_DIR)/logs/11_eco_route.log; exit 1)
+	@cat $(MASK_DIR)/logs/11_eco_route.time
+	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_route.log
+
+# Timing and Vt swaps, with the base's script.
+$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.tcl flow/eco_timing.tcl \
+                                     flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco"
-	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_groute.odb ECO_OUT=$(MASK_DIR)/11_eco.odb \
-	    ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco %e s" -o $(MASK_DIR)/logs/11_eco.time \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_DIR)/logs/11_eco.log 2>&1 \
+	@ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_route.odb ECO_OUT=$(MASK_DIR)/11_eco.odb ECO_DIR=$(MASK_DIR) \
+	    /usr/bin/time -f "11_eco %e s" -o $(MASK_DIR)/logs/11_eco.time \
+	    openroad -no_init -exit -threads 8 flow/eco_timing.tcl > $(MASK_DIR)/logs/11_eco.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/11_eco.log; exit 1)
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log
