@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each finding is a concrete case worked through the plan. The table keeps the failing case, its severity, the fix and the test or run that covers it.
+The plan was reviewed against the requirements. Each finding is a concrete case worked through the plan. The table keeps the failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +164,8 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
    * - C9
      - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
      - high
-     - The stage now destroys every signal and clock wire after its repair, routes the block globally again with the global route stage's settings, and routes it all in detail. It counts the nets with two or more pins and no wire and fails on any. It is a make stage (11_eco.odb) between detailed routing and the final views, runs alone on 14 threads, and ends with Vt swaps on the extracted wires, which need no new wire.
-     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list. r11: the detailed route in a session of its own (flow/eco_route.tcl), 30% and 15 ps margins: 9,777 hold buffers and setup -43.3 ps. r12: 20% and 8 ps margins with useful skew, setup +13.7 ps at SS in the stage's own timing, hold -5.3 ps at FF. From r10 on, the stage's detailed route places V1 under V2 with no M2 wire (DRC rule V1.M2.EN.2), in its own session too; open.
+     - The stage now destroys every signal and clock wire after its repair, routes the block globally again with the global route stage's settings, and routes it all in detail. It counts the nets with two or more pins and no wire and fails on any. It is a make stage between detailed routing and the final views in three sessions (repair and global route, 11_eco_groute.odb; detailed route, 11_eco_route.odb; timing and Vt swaps on the extracted wires, which need no new wire, 11_eco.odb), and the detailed route runs alone on 14 threads.
+     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list. r11: the detailed route in a session of its own (flow/eco_route.tcl), 30% and 15 ps margins: 9,777 hold buffers and setup -43.3 ps. r12: 20% and 8 ps margins with useful skew, setup +13.7 ps at SS in the stage's own timing, hold -5.3 ps at FF. From r10 on, the layouts had V1 under V2 on M2 pads alone (DRC rule V1.M2.EN.2) and M2 wire ends missing from the GDS, because the stage wrote its database after its extraction, which rewrites every wire and drops the router's patches. r13 writes the routed database before the extraction and runs timing and Vt swaps in a session of their own from the SPEF file (flow/eco_timing.tcl), which fails on a database without patches: the sign-off's drc and lvs pass on r13 (runs/r13_eco_patches_kept.rst).
    * - C10
      - coverage.dat with this machine's paths was committed at the repository root.
      - low
