@@ -72,6 +72,97 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     }
 }
 
+# HOLD
+# SLVT cells on data paths that still miss hold go back to LVT where setup keeps its margin. In run r13 the worst
+# hold path at FF (input port sym_data[6] to u_cdf/g_context[62].u_context.selected, -7.3 ps in the sign-off) runs
+# through an SLVT input buffer and an SLVT AND4 that the setup repair had chosen. LVT is slower at every corner, so a
+# swap stays only if the worst setup slack at each corner stays at or above vt_margin, or does not fall where it
+# was already lower. The stage's hold at FF read 2 ps better than the sign-off's in r12 and r13, so the swaps aim at
+# vt_hold_margin.
+set vt_hold_margin 4.0
+
+proc vt_lvt_twin {master_name} {
+    if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+        return ""
+    }
+    return $twin
+}
+
+# Data cells of a hold path: every SLVT logic cell ahead of the startpoint (the pins run from the endpoint back),
+# off the clock nets.
+proc vt_hold_cells {path_end} {
+    global vt_block
+    set cells {}
+    set start [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {$name eq $start} break
+        set inst [$vt_block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} continue
+        if {[vt_lvt_twin [$master getName]] eq ""} continue
+        set on_clock 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {$on_clock} continue
+        dict set cells [$inst getName] $inst
+    }
+    return $cells
+}
+
+proc vt_setup_worst {} {
+    set worst {}
+    foreach corner {slow fast} {
+        lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    }
+    return $worst
+}
+
+set to_lvt 0
+set kept_by_setup 0
+set tried {}
+for {set round 1} {$round <= 5} {incr round} {
+    # The cells are taken from every failing path before any swap, since a swap leaves the paths found stale.
+    set failing [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max $vt_hold_margin]
+    set round_cells {}
+    foreach path_end $failing {
+        set round_cells [dict merge $round_cells [vt_hold_cells $path_end]]
+    }
+    set endpoints [llength $failing]
+    set round_swaps 0
+    set current [vt_setup_worst]
+    dict for {name inst} $round_cells {
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set old [[$inst getMaster] getName]
+        replace_cell $name [vt_lvt_twin $old]
+        set after [vt_setup_worst]
+        set keep 1
+        foreach b $current a $after {
+            if {$a < $vt_margin && $a < $b} {
+                set keep 0
+            }
+        }
+        if {$keep} {
+            set current $after
+            incr to_lvt
+            incr round_swaps
+        } else {
+            replace_cell $name $old
+            incr kept_by_setup
+        }
+    }
+    puts "eco_vt: hold round $round, $endpoints endpoints under $vt_hold_margin ps, $round_swaps cells to LVT"
+    if {$round_swaps == 0} break
+}
+puts "eco_vt: $to_lvt cells to LVT for hold, $kept_by_setup left in SLVT for setup"
+
 set slvt 0
 set logic 0
 foreach inst [$vt_block getInsts] {
