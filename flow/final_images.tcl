@@ -1,4 +1,7 @@
-read_db build/flow/final/mvr.odb
+# The base's final database by default; the masking revision's with IMAGES_DB and IMAGES_DIR.
+set images_db [expr {[info exists ::env(IMAGES_DB)] ? $::env(IMAGES_DB) : "build/flow/final/mvr.odb"}]
+set images_dir [expr {[info exists ::env(IMAGES_DIR)] ? $::env(IMAGES_DIR) : "build/flow/reports"}]
+read_db $images_db
 
 # Headless, the view has no size until it is given an area.
 set die [[ord::get_db_block] getDieArea]
@@ -18,13 +21,13 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1200 build/flow/reports/10_final_layout.png
+save_image -area $area -width 1200 $images_dir/10_final_layout.png
 
 # CLOCK NETS ALONE
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
-save_image -area $area -width 1200 build/flow/reports/10_final_clock.png
+save_image -area $area -width 1200 $images_dir/10_final_clock.png
 
 # SOUTHEAST QUADRANT, CDF CHANNEL
 gui::set_display_controls "Nets/*" visible true
@@ -32,4 +35,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 save_image -area [list [expr {$width / 2}] 0 $width [expr {$height / 2}]] -width 1200 \
-    build/flow/reports/10_final_cdf.png
+    $images_dir/10_final_cdf.png

@@ -105,5 +105,12 @@ $(MASK_FINAL)/mvr.gds: $(MASK_FINAL)/mvr.odb
 	    > $(MASK_DIR)/logs/10_gds.log 2>&1 || (tail -20 $(MASK_DIR)/logs/10_gds.log; exit 1)
 	@grep -E 'ERROR|WARNING' $(MASK_DIR)/logs/10_gds.log | sort | uniq -c | head
 
+# Layout pictures of the revision, with the base's script.
+$(MASK_DIR)/reports/10_final_layout.png: $(MASK_FINAL)/mvr.odb flow/final_images.tcl
+	@mkdir -p $(MASK_DIR)/logs $(dir $@)
+	IMAGES_DB=$(MASK_FINAL)/mvr.odb IMAGES_DIR=$(MASK_DIR)/reports QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(NUM_CORES) -gui -exit flow/final_images.tcl \
+	    > $(MASK_DIR)/logs/final_images.log 2>&1 || (tail -20 $(MASK_DIR)/logs/final_images.log; exit 1)
+
 .PHONY: mask-final
-mask-final: $(MASK_FINAL)/mvr.gds
+mask-final: $(MASK_FINAL)/mvr.gds $(MASK_DIR)/reports/10_final_layout.png

@@ -136,3 +136,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off DRC: 35 M2 ends missing from the GDS and markers in the same six rules as r10
      - 173,255 logic cells routed
      - 25,582.5 routed
+   * - r13 (ECO detailed route again on r12's global route, database written before the extraction, whole sign-off)
+     - 4d2cbfe RTL, 468cae9 flow
+     - whole sign-off run (FAIL only on three stale drc and lvs pending rows; drc and lvs pass once removed)
+     - +13.7 (sign-off, met at every corner)
+     - 0
+     - -7.3 at FF (7 endpoints), -1.9 at TT (1), +2.6 at SS
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 173,255 logic cells routed
+     - 25,386.7 (sign-off)
+   * - r14 (r13's layout with the hold Vt swaps, sign-off timing checks)
+     - 4d2cbfe RTL, 3c0e06e flow
+     - sign-off parasitics, slack, electrical and clocks
+     - met at every corner (stage +12.8 at SS)
+     - 0
+     - -5.1 at FF (3 endpoints), met at TT and SS
+     - 0
+     - as r13 (same wires)
+     - 173,255 logic cells routed
+     - as r13

@@ -102,14 +102,20 @@ reason = "answer words held on core_clk from before the acknowledge toggle until
 
 # FROZEN SINCE THE BASE
 # The revision starts from the base's routed database. Its eight new flops (the mask and the flag of a waiting
-# write) are new sinks on the clock tree. Confirm their names against the clock_tree failure of the first run,
-# because the ECO stage names the cells that it adds.
+# write) are new sinks on the clock tree. Five base registers whose next state the patch changes (two in u_cdf,
+# three in u_desc, rd_en among them) take the patched synthesis' names (scripts/eco_patch.py pairs each with its
+# patched register), so the clock_tree check of the revision's first sign-off run (r13m) saw each as removed and
+# added; they stay on their leaves.
 [frozen]
 start = "../../flow/11_eco.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["u_regs.ref_mask*", "u_regs.mask_wait*"]
-reason = "the REF_MASK register and its write-wait flag are new flops on existing core_clk leaves"
+except = [
+    "u_regs.ref_mask*", "u_regs.mask_wait*",
+    "u_cdf._50581_", "u_cdf._50582_", "u_cdf._51657_", "u_cdf._51658_",
+    "u_desc._5991_", "u_desc._5992_", "u_desc._6003_", "u_desc._6004_", "u_desc.rd_en*", "u_desc.rd_valid*",
+]
+reason = "the REF_MASK register and its write-wait flag are new flops on existing core_clk leaves; five base registers whose next state the patch changes are renamed after the patched synthesis on the same leaves"
 
 # REVISION TARGETS
 [[goal]]
