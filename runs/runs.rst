@@ -156,3 +156,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - as r13 (same wires)
      - 173,255 logic cells routed
      - as r13
+   * - r13m (masking revision on r13, whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 3c0e06e flow
+     - whole sign-off run (FAIL: electrical on net reg_addr[0], frozen on five renamed registers, slack on a stale hold row)
+     - +19.0 (sign-off, met at every corner)
+     - 0
+     - +1.3 (met at every corner)
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 173,799 logic cells routed
+     - 25,431.0 (sign-off)
