@@ -27,13 +27,27 @@ foreach inst [$block getInsts] {
 # after the reroute (-43.3 ps after the Vt swaps, TNS -499 ps). So hold keeps r10's 8 ps, and slew takes 20%.
 # Useful skew (flow/eco_skew.tcl) goes in ahead of the setup repair, where the clock tree's imbalance costs a
 # register-to-register path its slack.
+# Clock leaves whose sinks see too slow an edge are split first (flow/eco_leaves.tcl), and scan and port endpoints
+# get a hold margin of their own after the hold repair (flow/eco_hold.tcl).
 remove_fillers
+source flow/eco_leaves.tcl
+
+# The placement estimates are made for every net, and the extracted file is read again over them, so that the repair
+# estimates each net that it makes or changes: the file holds only the old wires, and in runs r10 to r13 the repair saw
+# the scan enable tree's new buffers with no wire and left 30 SE pins over the slew limit at FF after the reroute. The
+# leaves split above are estimated after the file. The estimator marks every net edited after its first estimate and
+# stops the repair on them (EST-0104), so the leaves are split before it.
+estimate_parasitics -placement
+read_spef build/flow/eco/9_droute.spef
+leaf_estimate
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 source flow/eco_skew.tcl
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 8
+source flow/eco_hold.tcl
+puts "eco: after the repair, [corner_summary 11_eco_repaired]"
 
 # LEGALISATION
 # Untouched cells are locked, so that only new and resized cells move.

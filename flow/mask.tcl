@@ -7,8 +7,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # PARASITICS OF THE BASE WIRES
-# New nets have none until the reroute, and are short, since each new cell sits among the cells it connects. A
-# trial run can leave out the repair, and with it this extraction.
+# The base's wires are extracted; the nets that the patch makes or changes are estimated before the repair (see
+# REPAIR). A trial run can leave out the repair, and with it this extraction.
 set repair [expr {![info exists ::env(MASK_NO_REPAIR)]}]
 file mkdir build/eco/flow/eco build/eco/flow/reports
 define_process_corner -ext_model_index 0 X
@@ -483,7 +483,44 @@ foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 if {$repair} {
+    # Every net gets its placement estimate, the base's extracted file is read again over them, and every net on a new
+    # or patched cell then gets its estimate back in place of the base's wire. So the repair sees the patch's nets with
+    # their wires, and estimates each net that it makes or changes itself. Run r13m's repair read the extracted file
+    # alone and saw net reg_addr[0] with the patch's new loads and no wire, and the routed revision failed slew and
+    # capacitance there. The estimator marks every net edited after its first estimate and stops the repair on them
+    # (EST-0104), so the estimates come after the patch.
+    estimate_parasitics -placement
+    read_spef build/eco/flow/eco/start.spef
+    set estimated {}
+    foreach name [concat [dict keys $mask_added] [dict keys $mask_touched]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set estimated [$net getName] 1
+            }
+        }
+    }
+    foreach name [concat [dict keys $mask_nets] $mask_old] {
+        if {[$block findNet $name] ne "NULL"} {
+            dict set estimated $name 1
+        }
+    }
+    foreach name [dict keys $estimated] {
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+            error "mask: net $name is not in the timing graph"
+        }
+        est::estimate_parasitic_net $net
+    }
     unset_case_analysis [get_ports scan_en]
+    report_check_types -max_slew -max_capacitance -violators > build/eco/flow/reports/mask_electrical_before.txt
+    set report [open build/eco/flow/reports/mask_electrical_before.txt]
+    set violated [regexp -all {VIOLATED} [read $report]]
+    close $report
+    puts "mask: [dict size $estimated] nets of the patch estimated as placed; $violated slew and capacitance pins\
+          over before the repair"
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 20 -repair_tns 100
