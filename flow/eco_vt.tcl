@@ -163,6 +163,99 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts "eco_vt: $to_lvt cells to LVT for hold, $kept_by_setup left in SLVT for setup"
 
+# CLOCK LEAF BUFFERS
+# An endpoint that still misses after the data swaps is one whose clocks differ by more than its data path can give
+# back. Run r15's reroute left one of each: the worst setup path at SS launched from a CDF context's record flop on a
+# leaf 37 ps later than its capture leaf, and the worst hold path at FF captured on a leaf buffer (clkbuf_leaf_10)
+# whose rerouted net took 49.6 ps against 22.4 ps at the launch. The leaf buffer that drives the launch clock pin of a
+# failing setup endpoint, or the capture clock pin of a failing hold endpoint, goes to SLVT, which brings that leaf's
+# edge earlier with no new wire. Such a swap moves every path to and from the leaf's registers (run r09's first try
+# swapped whole launch paths of the tree and lost 23 ps), so each one is timed alone and kept only if no worst slack
+# of setup or hold at either corner falls where it is under its margin, and the one it aims at gains. The masking
+# revision keeps the base's clock tree as it is (its [frozen] table), so its timing session leaves this out.
+proc vt_worst_all {} {
+    set worst {}
+    foreach corner {slow fast} {
+        foreach type {max min} {
+            lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $type]]
+        }
+    }
+    return $worst
+}
+
+proc vt_leaf_driver {clock_pin} {
+    global vt_block
+    set term [sta::sta_to_db_pin $clock_pin]
+    if {$term eq "NULL"} {
+        return NULL
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [vt_twin [[$inst getMaster] getName]] ne ""} {
+                return $inst
+            }
+        }
+    }
+    return NULL
+}
+
+set leaf_swaps 0
+set leaf_tried 0
+if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) eq "eco"} {
+    # Candidates are read first, with the index of the figure that each aims at in vt_worst_all's order.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+                          -slack_max 0] {
+        # The startpoint is the launching register's output pin; its clock pin is on the same cell.
+        set start [get_property $path_end startpoint]
+        set cell [get_cells -quiet -of_objects $start]
+        if {[llength $cell] != 1} continue
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1} continue
+        set inst [vt_leaf_driver $clock_pin]
+        if {$inst ne "NULL"} {
+            dict set candidates [$inst getName] 0
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+                          -slack_max 0] {
+        set end [get_property $path_end endpoint]
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1} continue
+        set inst [vt_leaf_driver $clock_pin]
+        if {$inst ne "NULL" && ![dict exists $candidates [$inst getName]]} {
+            dict set candidates [$inst getName] 3
+        }
+    }
+    set margins [list $vt_margin $vt_hold_margin $vt_margin $vt_hold_margin]
+    dict for {name aim} $candidates {
+        incr leaf_tried
+        set inst [$vt_block findInst $name]
+        set old [[$inst getMaster] getName]
+        set before [vt_worst_all]
+        replace_cell $name [vt_twin $old]
+        set after [vt_worst_all]
+        set keep [expr {[lindex $after $aim] > [lindex $before $aim]}]
+        foreach b $before a $after m $margins {
+            if {$a < $m && $a < $b} {
+                set keep 0
+            }
+        }
+        if {$keep} {
+            incr leaf_swaps
+            puts "eco_vt: clock leaf buffer $name to SLVT, worst slacks (SS setup, SS hold, FF setup, FF hold) $before to $after"
+        } else {
+            replace_cell $name $old
+        }
+    }
+}
+puts "eco_vt: $leaf_swaps of $leaf_tried clock leaf buffers to SLVT"
+
 set slvt 0
 set logic 0
 foreach inst [$vt_block getInsts] {
