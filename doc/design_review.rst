@@ -36,7 +36,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - A later reference mask read twice (at the bank read and in the rank unit) mixes references, and reads that free slots would hang with every reference masked.
      - medium
      - The read enable travels with its reference as the stage valid, slots are freed by the schedule, and the mask is sampled once, at the read.
-     - masking revision bench, run masking, on the patched RTL (make eco-function) and on the revision's final netlist (run r13m, the sign-off's gatesim with four start states: BENCH PASS); the model samples the mask once, at each read
+     - masking revision bench, run masking, on the patched RTL (make eco-function) and on the revision's final netlist (runs r13m and r15m, the sign-off's gatesim with four start states: BENCH PASS); the model samples the mask once, at each read
    * - R6
      - Consumers taking cost updates on arrival mix two table states within one reference.
      - medium
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - In the masking revision, a masked reference's read enable is low, so a rank unit finishing on the read enable never completes the block.
      - high
      - A separate reference-valid bit from the schedule travels beside the read enable, and the rank unit finishes on it.
-     - masking revision bench, run masking (mask_outcomes: 20 all-masked blocks and every single-reference mask complete within 28 cycles), on the patched RTL and on the revision's final netlist (run r13m, gatesim)
+     - masking revision bench, run masking (mask_outcomes: 20 all-masked blocks and every single-reference mask complete within 28 cycles), on the patched RTL and on the revision's final netlist (runs r13m and r15m, gatesim)
    * - S3
      - An AHB address phase accepted through another slave's hready while mvr is in reset is answered OKAY after reset, and a write is lost.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - A mask write in mid-block can mask all seven references of that block.
      - medium
      - The mask register loads only in a cycle with no bank read, and a write meanwhile waits for its acknowledge.
-     - masking revision bench, run masking (mask_window: writes in every window cycle under back-to-back traffic, each block checked against one mask), on the patched RTL and on the revision's final netlist (run r13m, gatesim)
+     - masking revision bench, run masking (mask_window: writes in every window cycle under back-to-back traffic, each block checked against one mask), on the patched RTL and on the revision's final netlist (runs r13m and r15m, gatesim)
    * - S5
      - At six lanes a reference is read in two cycles, so a cost update landing between them prices positions 0 to 5 and 6 to 7 from different table states.
      - medium
@@ -135,17 +135,17 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
      - medium
      - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
-     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). Open.
+     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). r15: the ECO stage's repair estimates the wires of the buffers it adds; after the reroute 21 SE pins exceed the limit at FF (worst 328.4 ps, the record gate of CDF context 23), none at SS or TT. Open after three attempts (r10, r12, r15): the stage's timing session holds scan_en at 0, so it does not see the tree on the new wires.
    * - C4
      - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
      - medium
      - Repair at global route keeps 15% margins for the extracted wires.
-     - r10: no capacitance miss; the remaining slew misses are on the scan enable tree and a few CDF logic inputs, left by the ECO stage's reroute. Open.
+     - r10: no capacitance miss; the remaining slew misses are on the scan enable tree and a few CDF logic inputs, left by the ECO stage's reroute. r15's sign-off: no capacitance miss and no slew miss on a logic net; the slew misses left are the scan enable tree's (C3). Closed for the CDF nets.
    * - C5
      - Leaf buffers drive up to 15 sinks, and 21 register clock pins exceed 60 ps of slew at TT.
      - medium
      - Leaves of at most 10 sinks within 20 um, on BUFx8 or larger.
-     - not yet covered: r12's sign-off finds 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps (r06: 21, worst 75.1 ps). Open.
+     - r12's sign-off finds 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps (r06: 21, worst 75.1 ps). From r15 the ECO stage splits every leaf with a register clock pin over 58 ps at SS on the extracted wires, with a clone of its driver at the centroid of its farther half (flow/eco_leaves.tcl: 9 leaves, 68 pins): r15's sign-off finds no register clock pin over 60 ps at TT. Closed in the ECO stage; the tree stage itself still builds leaves of up to 19 sinks.
    * - C6
      - Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS (R12).
      - medium
@@ -165,7 +165,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - The ECO stage stopped with DRT-1231 on an untouched flop's SE pin next to a new cell, and used 31.6 GB.
      - high
      - The stage now destroys every signal and clock wire after its repair, routes the block globally again with the global route stage's settings, and routes it all in detail. It counts the nets with two or more pins and no wire and fails on any. It is a make stage between detailed routing and the final views in three sessions (repair and global route, 11_eco_groute.odb; detailed route, 11_eco_route.odb; timing and Vt swaps on the extracted wires, which need no new wire, 11_eco.odb), and the detailed route runs alone on 14 threads.
-     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list. r11: the detailed route in a session of its own (flow/eco_route.tcl), 30% and 15 ps margins: 9,777 hold buffers and setup -43.3 ps. r12: 20% and 8 ps margins with useful skew, setup +13.7 ps at SS in the stage's own timing, hold -5.3 ps at FF. From r10 on, the layouts had V1 under V2 on M2 pads alone (DRC rule V1.M2.EN.2) and M2 wire ends missing from the GDS, because the stage wrote its database after its extraction, which rewrites every wire and drops the router's patches. r13 writes the routed database before the extraction and runs timing and Vt swaps in a session of their own from the SPEF file (flow/eco_timing.tcl), which fails on a database without patches: the sign-off's drc and lvs pass on r13 (runs/r13_eco_patches_kept.rst).
+     - r08: pin access passed with the neighbours' nets rerouted, but the router took every guide again over the kept wires and diverged. r09: whole reroute from the kept guides, no marker, but the incremental global route added no guide and 456 new nets stayed unrouted (sign-off parasitics and lvs). r10: whole global and detailed reroute, no marker, no unrouted net, 4,136 s, 34 GB peak; its own misses are in the pending list. r11: the detailed route in a session of its own (flow/eco_route.tcl), 30% and 15 ps margins: 9,777 hold buffers and setup -43.3 ps. r12: 20% and 8 ps margins with useful skew, setup +13.7 ps at SS in the stage's own timing, hold -5.3 ps at FF. From r10 on, the layouts had V1 under V2 on M2 pads alone (DRC rule V1.M2.EN.2) and M2 wire ends missing from the GDS, because the stage wrote its database after its extraction, which rewrites every wire and drops the router's patches. r13 writes the routed database before the extraction and runs timing and Vt swaps in a session of their own from the SPEF file (flow/eco_timing.tcl), which fails on a database without patches: the sign-off's drc and lvs pass on r13 (runs/r13_eco_patches_kept.rst). r15 adds a hold margin of 14 ps at FF on the scan and input port endpoints (flow/eco_hold.tcl, 3,701 BUFx2) and, after the route, SLVT leaf buffers for the endpoints still failing (three): its sign-off meets setup and hold at every corner in both modes (runs/r15_eco_leaves_hold_margin.rst).
    * - C10
      - coverage.dat with this machine's paths was committed at the repository root.
      - low

@@ -63,3 +63,82 @@ and the detailed route took 47 minutes (r13: 43). The hold path that missed at F
 (u_desc/queue[0][53] to queue[0][292] SI): it was over 14 ps before the reroute, and the reroute gave its capture
 leaf (clkbuf_leaf_10, BUFx8) 49.6 ps against 22.4 ps at the launch, so its SI pin had no buffer. The SLVT swap of
 that leaf buffer gained only 0.2 ps, since the leaf's delay is in its wire.
+
+Sign-off
+--------
+
+The whole run took 100 minutes at ``-j 7``, beside the masking revision's run::
+
+   SIGNOFF FAIL mvr (not signed off): 23 passed; failed: slack, clocks; open: rtl, ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        36 of 37 items passed
+           fail pending/hold/*: nothing fails under the pending row mvr:slack:hold/*: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row mvr:clocks:slew/*: remove the row
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/FF: 21 pins over; worst u_cdf/g_context[23].u_context.u_record_gate.u_icg/SE 0.3284 ns (at most 0.32)
+           fail slew/shift/FF: the same
+   OPEN  ir           1 of 2 items passed
+           fail drop/VDD: 2.1206 % (at most 2), 14.8 mV at g_bank[7].u_bank/u_ram (137.948, 157.056)
+   OPEN  rtl          4 of 6 items passed (4,192 of 26,439 registers and 256 macro inputs)
+   PASS  drc, lvs, routing, parasitics, corners, placement, macros, grid, power, equiv, gatesim, and the rest
+
+Slack and clocks failed only on their stale pending rows, which are removed: setup and hold are met at every corner
+in both modes, and no register clock pin is over 60 ps at TT (worst 56.0 ps, u_cdf/u_snap1/rdata[145]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (func mode)
+     - r14
+     - r15
+   * - setup at SS (ps)
+     - met (stage +12.8)
+     - +3.9, u_cdf/g_context[14].u_context/record[5] to u_cdf/picked_q[13]
+   * - hold at FF (ps)
+     - -5.1 on 3 endpoints
+     - +1.8, g_lane[1].u_lane/g_context[0].u_entry.costs[43] to look_joint[4]
+   * - hold at TT, SS (ps)
+     - met, met
+     - +12.4, +14.6
+   * - register clock pins over 60 ps at TT
+     - 11 (worst 68.6 ps, r13)
+     - 0 (worst 56.0 ps)
+   * - slew pins over 320 ps at FF
+     - 30 (worst 332.6 ps)
+     - 21 (worst 328.4 ps), all SE pins
+   * - VDD drop
+     - 2.12% (r13)
+     - 2.12%
+   * - power at TT on the workload
+     - 108.4 mW (r13)
+     - 108.5 mW (78.1 mW the SRAMs' estimate)
+
+The SE pins left over the slew limit belong to the scan enable tree, which the repair sizes before the whole reroute
+and which the timing session after the route does not see, since it holds scan_en at 0. The stage's leaf split,
+hold margin and estimates cost 0.54 points of utilisation (55.90% to 56.44%).
+
+Own checks
+----------
+
+::
+
+   check_floorplan: pass utilization: 56.44% (cells 25903.9, macros 8097.0, L core 60247.0 um2), routed, fill and decap left out
+   check_floorplan: pass vt: SLVT 17.9% of 176983 cells (LVT 145378, RVT 0), limit 28%
+   check_floorplan: pass chains: lengths 3369 3369 3369 3369 3369 3369 3369 3369, 0 scan flops off the chains
+   reset_check: pass
+   scan_shift: all 8 chains shift on build/flow/final/mvr.v
+   clock_report: SS core_clk at 26876 registers, insertion 460.8 to 580.1 ps (mean 504.9), skew 119.3 ps
+   clock_report: FF core_clk at 26876 registers, insertion 287.3 to 359.0 ps (mean 314.3), skew 71.7 ps
+   clock_report: pass, every macro clock pin leads its flops on build/flow/final/mvr.odb
+
+.. image:: img/r15_final_layout.png
+   :width: 600
+
+.. image:: img/r15_final_clock.png
+   :width: 600
+
+Static drop on VDD from the sign-off's voltage file (scripts/ir_map.py, 2 um bins, each showing its worst pin):
+the same hot spot as r13, at bank 7 beside the inner corner.
+
+.. image:: img/r15_ir_vdd.png
+   :width: 600

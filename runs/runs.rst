@@ -166,3 +166,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 173,799 logic cells routed
      - 25,431.0 (sign-off)
+   * - r15 (ECO stage with estimated new nets, split clock leaves, hold margin on scan and port endpoints, SLVT leaf buffers; whole sign-off)
+     - 4d2cbfe RTL, 23379f6 and ae1ab07 flow
+     - whole sign-off run (FAIL: slack and clocks only on their stale pending rows, now removed; open: rtl, ir, slew at FF on the scan enable tree)
+     - +3.9 (sign-off, met at every corner)
+     - 0
+     - +1.8 at FF (met at every corner)
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 176,983 logic cells routed
+     - 25,708.1 (sign-off)
+   * - r15m (masking revision on r15, patch's nets estimated before the repair, whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 23379f6 and ae1ab07 flow
+     - whole sign-off run (FAIL: clocks and capacitance only on stale pending rows, now removed; open: slew on the scan enable tree, rtl, ir)
+     - +8.7 (sign-off, met at every corner)
+     - 0
+     - +3.2 (met at every corner)
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 177,356 logic cells routed
+     - 25,757.3 (sign-off)
