@@ -205,5 +205,5 @@ Estimates and open items
 - Neither revision is signed off. In the base (run r15) setup and hold are met at every corner in both modes (+3.9 ps at SS, +1.8 ps at FF) and clock slew is met, drc and lvs pass, but 21 SE pins of the scan enable tree exceed the slew limit at FF (worst 328.4 ps) and VDD drops 2.12%. The masking revision (run r15m) meets setup and hold at every corner, its patch's nets pass slew and capacitance, and drc and lvs pass, but SE pins of the scan enable tree exceed the slew limit at every corner (47 at FF, worst 360.3 ps). The pending lists of the sign-off hold each with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r14's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r13m's final database and its sign-off parasitics (`make views VIEWS_DIR=build/views_eco ...`, see runs/r13m_masking_revision.rst).
+- The base revision's hand-off views were written from run r15's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r15m's final database and its sign-off parasitics (`make views VIEWS_DIR=build/views_eco ...`, see runs/r15m_masking_revision.rst), and their check passed.
 - The masking revision starts from run r15's routed database. Its ECO stage added 460 cells (13 flops, five of which are base registers renamed after the patched synthesis) and removed 100, and moved 8 existing instances (run r15m). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -84,3 +84,8 @@ The clock report on the sign-off's parasitics passes::
    clock_report: SS core_clk at 26884 registers, insertion 453.9 to 583.9 ps (mean 504.3), skew 130.0 ps
    clock_report: FF core_clk at 26884 registers, insertion 284.1 to 361.9 ps (mean 313.9), skew 77.8 ps
    clock_report: pass, every macro clock pin leads its flops on build/eco/flow/final/mvr.odb
+
+The revision's views (``make views VIEWS_DIR=build/views_eco VIEWS_DB=build/eco/flow/final/mvr.odb
+VIEWS_GDS=build/eco/flow/final/mvr.gds VIEWS_SPEF_DIR=build/eco/src/build/signoff/mvr_eco/parasitics``) were built
+from this run, and their check passed (697 ports, 11 view files). The base's views were built from r15 the same way
+(``make views``) and their check passed.

@@ -26,7 +26,7 @@ One column for each revision. Base figures come from the whole sign-off run of r
 | rtl check | final netlist against the RTL | fail: 4,192 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r15 | fail: 4,173 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r15m |
 | power | | 108.5 mW at TT on the workload (78.1 mW of it the SRAMs' estimate), r15 | 108.5 mW at TT on the workload (estimate), r15m |
 
-Neither revision is signed off. The whole sign-off run of r15 (`signoff run signoff/mvr.toml -j 7 --record`, 100 minutes beside the masking revision's run) ended SIGNOFF FAIL: slack and clocks failed only because their pending rows (hold and clock slew) had nothing left to excuse, and those rows are removed; rtl, ir and electrical (slew at FF on the scan enable tree) miss on their pending rows; the other 23 checks pass. The masking revision's whole run r15m (`signoff run signoff/mvr_eco.toml -j 7 --record` in the patched copy) ended SIGNOFF FAIL: clocks failed only on its stale clock slew row and electrical on its stale capacitance row, both removed, while its slew row stays open for the SE pins; rtl and ir miss on their pending rows; the other 24 checks pass, frozen, equiv, gatesim with the masking bench and the goals (8 existing cells moved) among them. Each miss stands in signoff/pending with its figure and cause. The own checks pass on both revisions: floorplan and scan targets (base), the masking revision's check of macros, mesh, chains and moved cells (`make eco-check`), the four-state reset check and the scan shift of all eight chains on each netlist, and the clock report. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
+Neither revision is signed off. The whole sign-off run of r15 (`signoff run signoff/mvr.toml -j 7 --record`, 100 minutes beside the masking revision's run) ended SIGNOFF FAIL: slack and clocks failed only because their pending rows (hold and clock slew) had nothing left to excuse, and those rows are removed; rtl, ir and electrical (slew at FF on the scan enable tree) miss on their pending rows; the other 23 checks pass. The masking revision's whole run r15m (`signoff run signoff/mvr_eco.toml -j 7 --record` in the patched copy) ended SIGNOFF FAIL: clocks failed only on its stale clock slew row and electrical on its stale capacitance row, both removed, while its slew row stays open for the SE pins; rtl and ir miss on their pending rows; the other 24 checks pass, frozen, equiv, gatesim with the masking bench and the goals (8 existing cells moved) among them. Each miss stands in signoff/pending with its figure and cause. The own checks pass on both revisions: floorplan and scan targets (base), the masking revision's check of macros, mesh, chains and moved cells (`make eco-check`), the four-state reset check and the scan shift of all eight chains on each netlist, and the clock report. The base revision's hand-off views were rebuilt from r15 (`make views`) and pass their check; the masking revision's views were built from r15m (`make views VIEWS_DIR=build/views_eco ...`) and pass theirs. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
 
 Run r15 (runs/r15_eco_leaves_hold_margin.rst) closed hold and clock slew in the ECO stage: the repair estimates the nets it makes or changes, clock leaves with a slow edge are split, scan and input port endpoints get a hold margin of their own, and after the route the leaf buffers of the last failing endpoints go to SLVT. Run r13 (runs/r13_eco_patches_kept.rst) found why r10 to r12 failed DRC: the ECO stage wrote its database after its extraction, which rewrites every wire in memory and drops the router's patches. The estimates of placement and global route were fitted to the block's own wires (runs/r08_rc_fit.rst), and the fit is not yet read by the stages.
 
