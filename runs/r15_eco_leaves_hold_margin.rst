@@ -83,7 +83,10 @@ The whole run took 100 minutes at ``-j 7``, beside the masking revision's run::
    PASS  drc, lvs, routing, parasitics, corners, placement, macros, grid, power, equiv, gatesim, and the rest
 
 Slack and clocks failed only on their stale pending rows, which are removed: setup and hold are met at every corner
-in both modes, and no register clock pin is over 60 ps at TT (worst 56.0 ps, u_cdf/u_snap1/rdata[145]).
+in both modes, and no register clock pin is over 60 ps at TT (worst 56.0 ps, u_cdf/u_snap1/rdata[145]). With the rows
+removed, ``signoff run signoff/mvr.toml --only parasitics,slack,clocks -j 8 --out build/signoff/r15_timing`` gave
+``PASS  slack  36 of 36 items passed``; its clocks check had not ended when this record was written, so clocks
+without its row rests on the whole run's items (16 of 17 passed, the one failure being the stale row).
 
 .. list-table::
    :header-rows: 1
