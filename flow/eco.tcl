@@ -5,11 +5,16 @@ set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
 # One set of extraction rules serves both corners, as at sign-off.
+# Each extracted file is read into both corners. Read without -corner it reached the slow corner only, and the fast
+# corner timed every wire on the estimator's figures: in run r15 this stage saw net6578 of the scan enable tree at
+# 18.3 fF of wire at FF against 26.4 fF in the file, and its SE pins at 297.5 ps, which the sign-off read at 328.4 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir build/flow/eco
 write_spef build/flow/eco/9_droute.spef
-read_spef build/flow/eco/9_droute.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/eco/9_droute.spef
+}
 puts "eco: before, [corner_summary 11_eco_before]"
 
 # Cells before the repair, with their masters and places, so that only what the repair touched moves and reroutes.
@@ -38,7 +43,9 @@ source flow/eco_leaves.tcl
 # leaves split above are estimated after the file. The estimator marks every net edited after its first estimate and
 # stops the repair on them (EST-0104), so the leaves are split before it.
 estimate_parasitics -placement
-read_spef build/flow/eco/9_droute.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/eco/9_droute.spef
+}
 leaf_estimate
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20

@@ -26,7 +26,10 @@ if {$patches == 0} {
 puts "$tag: $patches router patches in the routed wires"
 
 # TIMING ON THE NEW WIRES
-read_spef $dir/eco/11_eco.spef
+# The file is read into both corners (see flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
+foreach corner {slow fast} {
+    read_spef -corner $corner $dir/eco/11_eco.spef
+}
 puts "$tag: after, [corner_summary ${tag}_11_eco]"
 report_check_types -max_slew -max_capacitance -violators > $dir/reports/11_eco_electrical.txt
 

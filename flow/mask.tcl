@@ -15,7 +15,10 @@ define_process_corner -ext_model_index 0 X
 if {$repair} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef build/eco/flow/eco/start.spef
-    read_spef build/eco/flow/eco/start.spef
+    # The file is read into both corners (see flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/eco/flow/eco/start.spef
+    }
     puts "mask: before, [corner_summary mask_before]"
 }
 
@@ -490,7 +493,9 @@ if {$repair} {
     # capacitance there. The estimator marks every net edited after its first estimate and stops the repair on them
     # (EST-0104), so the estimates come after the patch.
     estimate_parasitics -placement
-    read_spef build/eco/flow/eco/start.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/eco/flow/eco/start.spef
+    }
     set estimated {}
     foreach name [concat [dict keys $mask_added] [dict keys $mask_touched]] {
         set inst [$block findInst $name]
