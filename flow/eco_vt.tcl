@@ -256,6 +256,91 @@ if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) eq "eco"} {
 }
 puts "eco_vt: $leaf_swaps of $leaf_tried clock leaf buffers to SLVT"
 
+# SLEW
+# A pin still over the slew limit after the route is one whose net the repair sized on the old wires. Run r16's
+# reroute left one at SS: u_cdf/_49325_/A at 322.7 ps, at the far end of an 80 um net that an INVx1 drives, whose own
+# edge is already 310 ps there. The driver of each pin over the limit less vt_slew_margin percent goes to SLVT, which
+# needs no new wire, and a swap stays only if that pin's edge gets faster and no worst slack of setup or hold at either
+# corner falls where it is under its margin. A pin whose driver has no SLVT twin (a macro's, or an SLVT cell's) is
+# left as it is and shows in the stage's report. The masking revision keeps the base's clock tree, so there a driver
+# on a clock net is left too.
+set vt_slew_limit 320.0
+set vt_slew_margin 5.0
+
+# Pins over the given limit, in ps, at either corner; the design's limit is set back to the kit's afterwards.
+proc vt_slew_pins {limit} {
+    global vt_slew_limit
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set_max_transition $vt_slew_limit [current_design]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[string match {*VIOLATED*} $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+proc vt_pin_driver {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco_vt: pin $name of the slew report is not in the timing graph"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+set slew_swaps 0
+set slew_tried {}
+set margins [list $vt_margin $vt_hold_margin $vt_margin $vt_hold_margin]
+foreach name [vt_slew_pins [expr {$vt_slew_limit * (1.0 - $vt_slew_margin / 100.0)}]] {
+    set inst [vt_pin_driver $name]
+    if {$inst eq "NULL" || [dict exists $slew_tried [$inst getName]]} continue
+    dict set slew_tried [$inst getName] 1
+    set old [[$inst getMaster] getName]
+    if {[vt_twin $old] eq ""} continue
+    if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) eq "mask"} {
+        set on_clock 0
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {$on_clock} continue
+    }
+    set pin [sta::find_pin $name]
+    set slew_before [get_property $pin slew_max]
+    set before [vt_worst_all]
+    replace_cell [$inst getName] [vt_twin $old]
+    set slew_after [get_property $pin slew_max]
+    set after [vt_worst_all]
+    set keep [expr {$slew_after < $slew_before}]
+    foreach b $before a $after m $margins {
+        if {$a < $m && $a < $b} {
+            set keep 0
+        }
+    }
+    if {$keep} {
+        incr slew_swaps
+        puts [format "eco_vt: %s drives %s, to SLVT: %.1f to %.1f ps" [$inst getName] $name $slew_before $slew_after]
+    } else {
+        replace_cell [$inst getName] $old
+    }
+}
+set slew_left [vt_slew_pins $vt_slew_limit]
+puts "eco_vt: $slew_swaps of [dict size $slew_tried] slew drivers to SLVT, [llength $slew_left] pins over $vt_slew_limit ps left"
+
 set slvt 0
 set logic 0
 foreach inst [$vt_block getInsts] {
