@@ -135,7 +135,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
      - medium
      - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
-     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). r15: the ECO stage's repair estimates the wires of the buffers it adds; after the reroute 21 SE pins exceed the limit at FF (worst 328.4 ps, the record gate of CDF context 23), none at SS or TT. Open after three attempts (r10, r12, r15): the stage's timing session holds scan_en at 0, so it does not see the tree on the new wires.
+     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). r15: the ECO stage's repair estimates the wires of the buffers it adds; after the reroute 21 SE pins exceed the limit at FF (worst 328.4 ps, the record gate of CDF context 23), none at SS or TT. r16: the cause was in the stage's sessions, which read each extracted file into the slow corner only, so the FF corner timed on estimated wires (net6578 at 18.3 fF of wire against 26.4 fF in the file) and neither the repair nor the timing session saw the tree's FF slew; with the file read into both corners, r16's repair sized the tree on the FF wires and r16's sign-off finds no slew miss at any corner (electrical: 13 of 13 items). Closed in the base revision; the masking revision's reroute leaves 20 SE pins over at FF (run r16m, see its pending row).
    * - C4
      - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
      - medium
@@ -145,7 +145,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Leaf buffers drive up to 15 sinks, and 21 register clock pins exceed 60 ps of slew at TT.
      - medium
      - Leaves of at most 10 sinks within 20 um, on BUFx8 or larger.
-     - r12's sign-off finds 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps (r06: 21, worst 75.1 ps). From r15 the ECO stage splits every leaf with a register clock pin over 58 ps at SS on the extracted wires, with a clone of its driver at the centroid of its farther half (flow/eco_leaves.tcl: 9 leaves, 68 pins): r15's sign-off finds no register clock pin over 60 ps at TT. Closed in the ECO stage; the tree stage itself still builds leaves of up to 19 sinks.
+     - r12's sign-off finds 11 of 26,966 register clock pins over 60 ps at TT, worst 68.6 ps (r06: 21, worst 75.1 ps). From r15 the ECO stage splits every leaf with a register clock pin over 58 ps at SS on the extracted wires, with a clone of its driver at the centroid of its farther half (flow/eco_leaves.tcl: 9 leaves, 68 pins): r15's sign-off finds no register clock pin over 60 ps at TT. r16's reroute left 4 of 26,966 pins over at TT, worst 61.0 ps at u_cdf/u_snap1/rdata[145] (r15's worst pin, then 56.0 ps): the split works on the wires before the reroute, and nothing after the route looks at the register clock pins. Open in the base revision (pending row); the masking revision r16m passes. The tree stage itself still builds leaves of up to 19 sinks.
    * - C6
      - Snapshot RAMs 1 and 3 are clocked 30 and 5 ps after their flops at SS (R12).
      - medium
@@ -155,7 +155,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Static IR drop of 4.20% (VDD) and 5.62% (VSS) at the bank row against 2%. The M8/M9 straps fill about 30% of those layers, and VSS has 16 pads on the L against VDD's 27.
      - high
      - M8 and M9 straps at the layers' maximum width (2.0 um) and a 6.0 um pair pitch, 67% of each layer. The pad lattices are registered on the L so that each rail has 24 pads, at the same 50 um pitch and 16 um size. The bank row stays in place until the sign-off's drop on this grid is known.
-     - r12's sign-off: VDD 2.12% (14.8 mV) at bank 7 beside the inner corner of the L, VSS 1.93% (13.5 mV), against r06's 4.20% and 5.62%. Open, 0.12 points over on VDD; spreading the bank row away from the inner corner is the remaining remedy.
+     - r12's sign-off: VDD 2.12% (14.8 mV) at bank 7 beside the inner corner of the L, VSS 1.93% (13.5 mV), against r06's 4.20% and 5.62%; r13, r15 and r16 give the same. The sign-off's voltage files of r15 and r16 (scripts/ir_macros.py) put each bank's node 5.8 to 7.6 mV on VDD above the worst cell within 8 um of it, which drops 6.7 to 8.0 mV: most of the drop at the banks lies in the macro grid between the mesh and the bank (the SRAM's 0.096 um M4 bars, reached by M5 straps at a 2.7 um pitch), not in the M8/M9 mesh. Open, 0.12 points over on VDD; a denser macro grid over the banks, or the bank row spread along its edge, is the remaining remedy, each a rebuild from the grid stage.
    * - C8
      - The rtl check pairs the wrong bits of unpacked register arrays, so 4,199 registers and 256 macro inputs are reported as differing.
      - medium

@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline, pins, power grid and clock tree, and they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r15, the base revision's best routed database and its whole sign-off run, unless another run is named. The masking revision's layout is run r15m, built on r15. The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r16, the base revision's latest routed database and its whole sign-off run, unless another run is named. The masking revision's layout is run r16m, built on r16. The block is not signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -77,13 +77,13 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - SS
      - FF
    * - final database (clock report on extracted parasitics)
-     - 460.8 to 580.1 ps, mean 504.9 ps (run r15; r13: 454.0 to 582.9 ps)
-     - 287.3 to 359.0 ps, mean 314.3 ps (run r15; r13: 284.5 to 361.5 ps)
+     - 457.5 to 581.9 ps, mean 504.7 ps (run r16; r15: 460.8 to 580.1 ps)
+     - 286.0 to 360.2 ps, mean 314.0 ps (run r16; r15: 287.3 to 359.0 ps)
    * - clock tree stage, placement estimate (run r08)
      - 463.5 to 577.9 ps, mean 526.0 ps
      - 291.7 to 364.5 ps, mean 328.1 ps
 
-Run r15's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), and nine leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+Run r16's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), and nine leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------
@@ -159,13 +159,13 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
    * - VDD
      - 24
      - 2% of the rail
-     - 2.12% (14.8 mV) at bank 7 beside the inner corner of the L (runs r13 and r15), over the limit
+     - 2.12% (14.8 mV) at bank 7 beside the inner corner of the L (runs r13, r15 and r16), over the limit
    * - VSS
      - 24
      - 2% of the rail
-     - 1.93% (13.5 mV) (runs r13 and r15)
+     - 1.93% (13.5 mV) (runs r13, r15 and r16)
 
-The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.5 mW on run r15's final database (r13: 108.4 mW), 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each, so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
+The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.4 mW on run r16's final database (r15: 108.5 mW), 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each, so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
 Reference mask (masking revision)
 ---------------------------------
@@ -202,8 +202,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r15) setup and hold are met at every corner in both modes (+3.9 ps at SS, +1.8 ps at FF) and clock slew is met, drc and lvs pass, but 21 SE pins of the scan enable tree exceed the slew limit at FF (worst 328.4 ps) and VDD drops 2.12%. The masking revision (run r15m) meets setup and hold at every corner, its patch's nets pass slew and capacitance, and drc and lvs pass, but SE pins of the scan enable tree exceed the slew limit at every corner (47 at FF, worst 360.3 ps). The pending lists of the sign-off hold each with its figure.
+- Neither revision is signed off. In the base (run r16) setup and hold are met at every corner in both modes (+5.9 ps at SS, +0.7 ps at FF), slew and capacitance are met at every corner, and drc, lvs and routing pass, but four register clock pins exceed 60 ps of slew at TT (worst 61.0 ps) and VDD drops 2.12%. The masking revision (run r16m) meets setup and hold at every corner, its register clock pins are within 60 ps, and drc and lvs pass, but SE pins of the scan enable tree exceed the slew limit at every corner (20 at FF, worst 396.5 ps), and its sign-off run stopped at its routing check when the machine ran out of memory. The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r15's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r15m's final database and its sign-off parasitics (`make views VIEWS_DIR=build/views_eco ...`, see runs/r15m_masking_revision.rst), and their check passed.
-- The masking revision starts from run r15's routed database. Its ECO stage added 460 cells (13 flops, five of which are base registers renamed after the patched synthesis) and removed 100, and moved 8 existing instances (run r15m). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.
+- The base revision's hand-off views were written from run r16's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r16m's final database and its sign-off parasitics (`make views VIEWS_DIR=build/views_eco ...`, see runs/r16m_masking_revision.rst), and their check passed.
+- The masking revision starts from run r16's routed database. Its ECO stage added 457 cells (13 flops, five of which are base registers renamed after the patched synthesis) and removed 100, and moved 5 existing instances (run r16m). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -186,3 +186,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 177,356 logic cells routed
      - 25,757.3 (sign-off)
+   * - r16 (ECO stage with the extracted wires read into both corners, SLVT drivers for the last slew misses; whole sign-off)
+     - 4d2cbfe RTL, ee8c47f and e1751c3 flow
+     - whole sign-off run (FAIL: clocks, 4 register clock pins over 60 ps at TT, worst 61.0 ps; open: rtl, ir; slew and capacitance pass)
+     - +5.9 (sign-off, met at every corner)
+     - 0
+     - +0.7 at FF (met at every corner)
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 175,895 logic cells routed
+     - 25,628.1 (sign-off)
+   * - r16m (masking revision on r16, both corners on the extracted wires, whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, ee8c47f and e1751c3 flow
+     - whole sign-off run stopped at its routing check when the machine ran out of memory (no verdict); open: slew on the scan enable tree (20 SE pins at FF, worst 396.5 ps), rtl, ir; routing passed alone afterwards, goals not judged
+     - +6.6 (sign-off, met at every corner)
+     - 0
+     - +1.8 at FF (met at every corner)
+     - 0
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 176,277 cells (own check)
+     - not written
