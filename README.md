@@ -21,7 +21,7 @@ One column for each revision. Base figures come from the whole sign-off run of r
 | outline | L, die_area_um2 80,800 to 82,450 | 286.416 x 286.2 um bounding box (81,972 um2), northeast quadrant ceded | same outline (frozen, r16m) |
 | utilisation, SLVT share | 52% start, at most 28% SLVT | 52.01% at the start (r08), 56.30% routed; SLVT 18.0% of 175,895 cells, r16 | 457 cells added by the own check (13 flops, 5 of them renamed base registers), 100 removed, 5 existing moved (limit 300), r16m |
 | size | 1.5 times 96,000 cells at synthesis | 154,170 cells after synthesis, r16 | 182 gates and 8 flops added by the patch |
-| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r16 | no router marker, no unrouted net, routing check passes, r16m |
+| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r16 | no router marker, no unrouted net, routing check passes in a run of its own after r16m's whole run stopped |
 | DRC, LVS | kit deck, no marker beyond a stock block's | pass, r16 | pass, r16m |
 | rtl check | final netlist against the RTL | fail: 4,192 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r16 | fail: 4,173 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r16m |
 | power | | 108.4 mW at TT on the workload (78.1 mW of it the SRAMs' estimate), r16 | not written by r16m, whose run stopped before its report; 108.5 mW at TT in r15m (estimate) |
