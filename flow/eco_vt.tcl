@@ -8,6 +8,18 @@
 set vt_margin 10.0
 set vt_block [ord::get_db_block]
 
+# The instance of a pin of the timing graph, or NULL for a port. It is taken from the pin and not looked up by the
+# timer's name: the database keeps the escaped name of an instance under an array (g_lane\[5\].u_lane/_09760_), and
+# up to run r18 the lookup by the timer's name missed every such cell, so the setup and hold swaps below reached only
+# cells at the top level (r17: 6 to SLVT for setup, 3 to LVT for hold, with 185 endpoints under the hold margin).
+proc vt_pin_inst {pin} {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} {
+        return NULL
+    }
+    return [$term getInst]
+}
+
 proc vt_twin {master_name} {
     if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin]} {
         return ""
@@ -22,7 +34,7 @@ proc vt_path_cells {path_end} {
     foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
         if {$name eq $start} break
-        set inst [$vt_block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set inst [vt_pin_inst $pin]
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock]} continue
@@ -62,8 +74,9 @@ for {set round 1} {$round <= 10} {incr round} {
 set restored 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     foreach pin [[$path_end path] pins] {
-        set name [get_full_name $pin]
-        set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [vt_pin_inst $pin]
+        if {$inst eq "NULL"} continue
+        set inst_name [$inst getName]
         if {[dict exists $swapped $inst_name]} {
             replace_cell $inst_name [dict get $swapped $inst_name]
             dict unset swapped $inst_name
@@ -97,7 +110,7 @@ proc vt_hold_cells {path_end} {
     foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
         if {$name eq $start} break
-        set inst [$vt_block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set inst [vt_pin_inst $pin]
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock]} continue
@@ -393,6 +406,73 @@ if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) eq "eco"} {
     }
     puts "eco_vt: $clock_over register clock pins over $vt_clock_slew_limit ps at SS, $clock_swaps of\
           [dict size $clock_tried] leaf buffers to SLVT, $clock_left pins over left"
+}
+
+# REGISTER CLOCK ARRIVAL
+# The sign-off keeps the core_clk arrival at every register on a port path within 5% of the period (62.5 ps) of the
+# mean over the clock's registers, at every corner. Run r17's tree put 15 port registers of CDF contexts 16, 20, 62
+# and 63 up to 67.6 ps after the mean at SS, behind five LVT leaf buffers under one branch. The leaf buffer of each
+# register whose arrival at SS is more than vt_arrival_limit after the mean goes to SLVT, which brings that leaf's
+# edge earlier with no new wire. The stage does not trace port paths, so every register is taken, and a swap stays
+# only if the register's edge gets earlier and no worst slack of setup or hold at either corner falls where it is
+# under its margin. A trial of this section on r17's final database with the sign-off's SS and FF parasitics took 14
+# of 15 leaf buffers to SLVT (53 registers over 55 ps before, 24 after) and the five leaves' registers from up to
+# 571.7 to at most 562.4 ps against a mean of 504.1 ps, with no worst setup or FF hold slack changed. The masking
+# revision keeps the base's clock tree, so its timing session leaves this out.
+set vt_arrival_limit 55.0
+set arrival_swaps 0
+set arrival_tried {}
+if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) eq "eco"} {
+    proc vt_arrival {pin} {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        return [sta::time_sta_ui [dict get $times core_clk slow]]
+    }
+    proc vt_late_registers {limit} {
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+        set values {}
+        dict for {pin corners} $latencies {
+            lappend values [sta::time_sta_ui [dict get $corners slow]]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set late {}
+        dict for {pin corners} $latencies {
+            if {[sta::time_sta_ui [dict get $corners slow]] - $mean > $limit} {
+                lappend late $pin
+            }
+        }
+        return [list $mean $late]
+    }
+    lassign [vt_late_registers $vt_arrival_limit] arrival_mean late
+    set arrival_over [llength $late]
+    foreach pin $late {
+        set inst [vt_leaf_driver $pin]
+        if {$inst eq "NULL" || [dict exists $arrival_tried [$inst getName]]} continue
+        dict set arrival_tried [$inst getName] 1
+        set old [[$inst getMaster] getName]
+        set arrival_before [vt_arrival $pin]
+        set before [vt_worst_all]
+        replace_cell [$inst getName] [vt_twin $old]
+        # The worst slacks are read first, since that query brings the clock arrivals up to date after the swap.
+        set after [vt_worst_all]
+        set arrival_after [vt_arrival $pin]
+        set keep [expr {$arrival_after < $arrival_before}]
+        foreach b $before a $after m $margins {
+            if {$a < $m && $a < $b} {
+                set keep 0
+            }
+        }
+        if {$keep} {
+            incr arrival_swaps
+            puts [format "eco_vt: leaf %s of %s to SLVT: %.1f to %.1f ps at SS" [$inst getName] [get_full_name $pin] \
+                      $arrival_before $arrival_after]
+        } else {
+            replace_cell [$inst getName] $old
+        }
+    }
+    lassign [vt_late_registers $vt_arrival_limit] arrival_mean late
+    puts [format "eco_vt: %d register clock pins more than %.1f ps after the mean at SS, %d of %d leaf buffers to SLVT,\
+              %d left (mean %.1f ps)" $arrival_over $vt_arrival_limit $arrival_swaps [dict size $arrival_tried] \
+              [llength $late] $arrival_mean]
 }
 
 set slvt 0
