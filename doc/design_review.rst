@@ -36,7 +36,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - A later reference mask read twice (at the bank read and in the rank unit) mixes references, and reads that free slots would hang with every reference masked.
      - medium
      - The read enable travels with its reference as the stage valid, slots are freed by the schedule, and the mask is sampled once, at the read.
-     - masking revision bench, run masking, on the patched RTL (make eco-function) and on the revision's final netlist (runs r13m and r15m, the sign-off's gatesim with four start states: BENCH PASS); the model samples the mask once, at each read
+     - masking revision bench, run masking, on the patched RTL (make eco-function) and on the revision's final netlist (runs r13m, r15m and r17m, the sign-off's gatesim with four start states: BENCH PASS); the model samples the mask once, at each read
    * - R6
      - Consumers taking cost updates on arrival mix two table states within one reference.
      - medium
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - In the masking revision, a masked reference's read enable is low, so a rank unit finishing on the read enable never completes the block.
      - high
      - A separate reference-valid bit from the schedule travels beside the read enable, and the rank unit finishes on it.
-     - masking revision bench, run masking (mask_outcomes: 20 all-masked blocks and every single-reference mask complete within 28 cycles), on the patched RTL and on the revision's final netlist (runs r13m and r15m, gatesim)
+     - masking revision bench, run masking (mask_outcomes: 20 all-masked blocks and every single-reference mask complete within 28 cycles), on the patched RTL and on the revision's final netlist (runs r13m, r15m and r17m, gatesim)
    * - S3
      - An AHB address phase accepted through another slave's hready while mvr is in reset is answered OKAY after reset, and a write is lost.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - A mask write in mid-block can mask all seven references of that block.
      - medium
      - The mask register loads only in a cycle with no bank read, and a write meanwhile waits for its acknowledge.
-     - masking revision bench, run masking (mask_window: writes in every window cycle under back-to-back traffic, each block checked against one mask), on the patched RTL and on the revision's final netlist (runs r13m and r15m, gatesim)
+     - masking revision bench, run masking (mask_window: writes in every window cycle under back-to-back traffic, each block checked against one mask), on the patched RTL and on the revision's final netlist (runs r13m, r15m and r17m, gatesim)
    * - S5
      - At six lanes a reference is read in two cycles, so a cost update landing between them prices positions 0 to 5 and 6 to 7 from different table states.
      - medium

@@ -226,3 +226,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; no sign-off drc
      - 177,862 logic cells routed
      - not measured
+   * - r17m (masking revision on r17, with the Vt swaps' cell lookup fixed; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, fdace02 flow
+     - whole sign-off run (FAIL: hold at FF -2.1 ps on 4 endpoints, core_clk port register skew 68.2 ps at SS from the base's tree, and the stale ir pending row, whose check now passes: VDD 1.85%, VSS 1.58%; open: slew on the scan enable tree, 44 SE pins at FF, worst 344.4 ps, and rtl); goals pass, cells_moved 8
+     - +11.2 (sign-off)
+     - 0
+     - -2.1 at FF (sign-off, TNS -4.1 ps); met at SS and TT
+     - 0 (stage 11)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 178,236 cells (own check)
+     - 25,823 (sign-off)

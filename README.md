@@ -6,31 +6,31 @@
 
 ## Targets
 
-One column for each revision. Base figures come from the whole sign-off run of run r17 (RTL of commit 4d2cbfe, the base rebuilt from the grid stage with the flow of commit 9d36837), unless another run is named. The masking revision's figures come from its whole sign-off run r16m (its ECO stage of commits ee8c47f and e1751c3 on the earlier base r16's database); it has not been rebuilt on r17. Paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+One column for each revision. Base figures come from the whole sign-off run of run r17 (RTL of commit 4d2cbfe, the base rebuilt from the grid stage with the flow of commit 9d36837), unless another run is named. The masking revision's figures come from its whole sign-off run r17m (its ECO stage of commit fdace02 on r17's database). Paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Base revision | Masking revision |
 |---|---|---|---|
-| core_clk setup | 1.25 ns, 40 ps uncertainty, 5% OCV | met at SS, TT and FF in both modes, +7.1 ps at SS, r17 | met at SS, TT and FF in both modes, +6.6 ps at SS, r16m |
-| hold, SS, TT and FF | 8 ps uncertainty | fail at FF: -3.1 ps on 29 endpoints in both modes (TNS -39.5 ps), met at SS (+14.0 ps) and TT (+4.9 ps), r17 (r16: met, +0.7 ps at FF) | met at SS, TT and FF in both modes, +1.8 ps at FF, r16m |
-| slew and capacitance | Liberty's | capacitance met; slew 8 pins over at SS, 12 at TT and 17 at FF, all SE pins of the scan enable tree, worst 348.1 ps at FF, r17 (r16: met) | capacitance met; slew 14 pins over at SS, 14 at TT and 20 at FF (worst 396.5 ps at FF), all SE pins of the scan enable tree, r16m (r15m: 47 at FF, worst 360.3 ps) |
-| clock skew and macro clock leads | own clock report | SS 439.3 to 578.8 ps, FF 272.9 to 365.5 ps, three registers clocked later on purpose (useful skew); every macro clock pin ahead of its flops, r17 | clock tree frozen from r16; SS 458.8 to 582.9 ps, FF 286.5 to 361.0 ps; every macro clock pin ahead of its flops, r16m |
-| clock slew at registers | 60 ps (sign-off) | met, no register clock pin over 60 ps at TT, worst 51.8 ps, r17 (r16: 4 pins over, worst 61.0 ps); port register skew 67.6 ps at SS against 62.5 ps (15 of 1,867 over), r17 | met, no register clock pin over 60 ps at TT, r16m |
-| static IR drop | 2% per rail | VDD 1.85% (12.9 mV) at bank 7 beside the inner corner, VSS 1.58% (11.1 mV), r17 (r16: VDD 2.12%, over) | VDD 2.12% (14.8 mV) at bank 7, VSS passes (grid frozen), r16m |
+| core_clk setup | 1.25 ns, 40 ps uncertainty, 5% OCV | met at SS, TT and FF in both modes, +7.1 ps at SS, r17 | met at SS, TT and FF in both modes, +11.2 ps at SS, r17m |
+| hold, SS, TT and FF | 8 ps uncertainty | fail at FF: -3.1 ps on 29 endpoints in both modes (TNS -39.5 ps), met at SS (+14.0 ps) and TT (+4.9 ps), r17 (r16: met, +0.7 ps at FF) | fail at FF: -2.1 ps on 4 endpoints in both modes (TNS -4.1 ps), flop-to-flop connections with no cell between, met at SS (+18.4 ps) and TT (+12.1 ps), r17m (r16m: met) |
+| slew and capacitance | Liberty's | capacitance met; slew 8 pins over at SS, 12 at TT and 17 at FF, all SE pins of the scan enable tree, worst 348.1 ps at FF, r17 (r16: met) | capacitance met; slew met at SS, 9 pins over at TT and 44 at FF (worst 344.4 ps at FF), all SE pins of the scan enable tree, r17m (r16m: 14 at SS, 20 at FF, worst 396.5 ps) |
+| clock skew and macro clock leads | own clock report | SS 439.3 to 578.8 ps, FF 272.9 to 365.5 ps, three registers clocked later on purpose (useful skew); every macro clock pin ahead of its flops, r17 | clock tree frozen from r17; SS 441.9 to 580.7 ps, FF 274.3 to 366.9 ps; every macro clock pin ahead of its flops, r17m |
+| clock slew at registers | 60 ps (sign-off) | met, no register clock pin over 60 ps at TT, worst 51.8 ps, r17 (r16: 4 pins over, worst 61.0 ps); port register skew 67.6 ps at SS against 62.5 ps (15 of 1,867 over), r17 | met, no register clock pin over 60 ps at TT, worst 53.5 ps; port register skew 68.2 ps at SS against 62.5 ps (15 of 1,867 over, the base's tree), r17m |
+| static IR drop | 2% per rail | VDD 1.85% (12.9 mV) at bank 7 beside the inner corner, VSS 1.58% (11.1 mV), r17 (r16: VDD 2.12%, over) | VDD 1.85% (12.9 mV) at bank 7, VSS 1.58% (11.1 mV) (grid frozen from r17), r17m |
 | throughput | 15 cycles a block (six lanes) | 15 cycles a block, bench | 15 cycles a block with and without a mask, bench |
 | latency, descriptor to result | 32 cycles | 28 cycles, bench | 28 cycles with and without a mask, bench |
-| outline | L, die_area_um2 80,800 to 82,450 | 286.416 x 286.2 um bounding box (81,972 um2), northeast quadrant ceded | same outline (frozen, r16m) |
-| utilisation, SLVT share | 52% start, at most 28% SLVT | 52.01% at the start (r08), 56.50% routed; SLVT 17.8% of 177,462 cells, r17 | 457 cells added by the own check (13 flops, 5 of them renamed base registers), 100 removed, 5 existing moved (limit 300), r16m |
+| outline | L, die_area_um2 80,800 to 82,450 | 286.416 x 286.2 um bounding box (81,972 um2), northeast quadrant ceded | same outline (frozen, r17m) |
+| utilisation, SLVT share | 52% start, at most 28% SLVT | 52.01% at the start (r08), 56.50% routed; SLVT 17.8% of 177,462 cells, r17 | 849 cells added by the own check (13 flops, 5 of them renamed base registers; 446 hold buffers of the stage's repair among them), 100 removed, 8 existing moved (limit 300), r17m |
 | size | 1.5 times 96,000 cells at synthesis | 154,170 cells after synthesis (RTL unchanged since r08) | 182 gates and 8 flops added by the patch |
-| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r17 | no router marker, no unrouted net, routing check passes in a run of its own after r16m's whole run stopped |
-| DRC, LVS | kit deck, no marker beyond a stock block's | pass, r17 | pass, r16m |
-| rtl check | final netlist against the RTL | fail: 4,172 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r17 | fail: 4,173 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r16m |
-| power | | 108.6 mW at TT on the workload, r17 (an estimate: the SRAMs' share rests on their typical views; r16: 108.4 mW) | not written by r16m, whose run stopped before its report; 108.5 mW at TT in r15m (estimate) |
+| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r17 | no router marker, no unrouted net, routing check passes, r17m |
+| DRC, LVS | kit deck, no marker beyond a stock block's | pass, r17 | pass, r17m |
+| rtl check | final netlist against the RTL | fail: 4,172 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r17 | fail: 4,134 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r17m |
+| power | | 108.6 mW at TT on the workload, r17 (an estimate: the SRAMs' share rests on their typical views; r16: 108.4 mW) | 108.6 mW at TT on the workload, r17m (estimate) |
 
-Neither revision is signed off. The base revision is run r17 (runs/r17_macro_grid.rst), rebuilt from the grid stage with M5 straps over the SRAMs at twice the density, clock leaves split from 55 ps and SLVT leaf buffers after the route. Its whole sign-off run (`signoff run signoff/mvr.toml -j 8 --record`, 93 minutes, alone on the machine) ended SIGNOFF FAIL: 23 checks pass, among them drc, lvs, routing, parasitics, corners, power and goals. The static drop now passes on both rails (VDD 1.85%, VSS 1.58%; r16: VDD 2.12%) and every register clock pin is within 60 ps at TT (worst 51.8 ps); ir and clocks reported failures only because their pending rows had become stale, and those rows are removed. Three misses are new against r16 and now stand in signoff/pending: hold at FF (-3.1 ps on 29 endpoints), slew on 17 SE pins of the scan enable tree at FF (worst 348.1 ps), both left by the ECO stage's whole reroute, and the skew across core_clk's port registers at SS (67.6 ps against 62.5 ps) from the rebuilt tree; rtl misses on its pending row. Run r18 (runs/r18_eco_scan_enable_split.rst) tried a larger hold margin and a split of the slowest scan enable nets in the ECO stage, and both misses grew, so neither change is kept. The masking revision has not been rebuilt on r17: its figures are run r16m's, on the earlier base r16, whose whole sign-off run stopped at its routing check when two runs beside each other took the machine's memory (23 checks had passed; electrical, rtl and ir missed on their pending rows; routing passed alone afterwards; goals not judged). The own checks pass on r17: floorplan and scan targets (`check-final`, utilisation 56.50%, SLVT 17.8%), the four-state reset check, the scan shift of all eight chains and the clock report; on r16m they passed as recorded in its run. The base revision's hand-off views were rebuilt from r17 (`make views`) and pass their check; the masking revision's views are r16m's. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
+Neither revision is signed off. The base revision is run r17 (runs/r17_macro_grid.rst), rebuilt from the grid stage with M5 straps over the SRAMs at twice the density, clock leaves split from 55 ps and SLVT leaf buffers after the route. Its whole sign-off run (`signoff run signoff/mvr.toml -j 8 --record`, 93 minutes, alone on the machine) ended SIGNOFF FAIL: 23 checks pass, among them drc, lvs, routing, parasitics, corners, power and goals. The static drop now passes on both rails (VDD 1.85%, VSS 1.58%; r16: VDD 2.12%) and every register clock pin is within 60 ps at TT (worst 51.8 ps); ir and clocks reported failures only because their pending rows had become stale, and those rows are removed. Three misses are new against r16 and now stand in signoff/pending: hold at FF (-3.1 ps on 29 endpoints), slew on 17 SE pins of the scan enable tree at FF (worst 348.1 ps), both left by the ECO stage's whole reroute, and the skew across core_clk's port registers at SS (67.6 ps against 62.5 ps) from the rebuilt tree; rtl misses on its pending row. Run r18 (runs/r18_eco_scan_enable_split.rst) tried a larger hold margin and a split of the slowest scan enable nets in the ECO stage, and both misses grew, so neither change is kept. The masking revision was rebuilt on r17 as run r17m (runs/r17m_masking_revision.rst), and its whole sign-off run (95 minutes) ended SIGNOFF FAIL with 23 checks passed, goals among them (8 existing cells moved against 300): IR drop now passes on r17's grid (its stale pending row is removed), and three misses stand in signoff/pending, hold at FF (-2.1 ps on 4 flop-to-flop endpoints), the port register skew of the base's frozen tree (68.2 ps) and SE slew at TT and FF (44 pins at FF, worst 344.4 ps), besides rtl. The own checks pass on r17: floorplan and scan targets (`check-final`, utilisation 56.50%, SLVT 17.8%), the four-state reset check, the scan shift of all eight chains and the clock report; on r17m the revision's own check (`make eco-check`), the reset check, the scan shift and the clock report pass. Both revisions' hand-off views were built from r17 and r17m (`make views`) and pass their check. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
 
 Run r17 closed static IR drop and clock slew in the base: the sign-off's voltage file of r16 put most of the drop at the banks in the macro grid between the mesh and each SRAM's M4 bars, and a trial of the denser grid on r16's layout gave 1.85%, the figure that r17's sign-off then measured. Run r16 (runs/r16_eco_fast_corner_parasitics.rst) found that the ECO stage's sessions read each extracted file into the slow corner only; with the file read into both corners the repair sizes the tree on the FF wires. Run r13 (runs/r13_eco_patches_kept.rst) found why r10 to r12 failed DRC: the ECO stage wrote its database after its extraction, which drops the router's patches. The estimates of placement and global route were fitted to the block's own wires (runs/r08_rc_fit.rst), and the fit is not yet read by the stages.
 
-The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) and ECO stage (flow/mask.tcl, then the base's detailed route and timing scripts) built its layout on r16's routed database (runs/r16m_masking_revision.rst; r15m on r15's, r13m on r13's); it has not yet been rebuilt on r17's, and its whole sign-off ran from the patched copy (`signoff run signoff/mvr_eco.toml`).
+The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) and ECO stage (flow/mask.tcl, then the base's detailed route and timing scripts) built its layout on r17's routed database (runs/r17m_masking_revision.rst; r16m on r16's, r15m on r15's, r13m on r13's), and its whole sign-off ran from the patched copy (`signoff run signoff/mvr_eco.toml`).
 
 ## RTL freeze
 
@@ -71,6 +71,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
     make mask-eco      # the masking revision's synthesis, netlist patch and ECO stage on the routed base
     make views         # hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check
 
-`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. In its parts (runs r17 and r16m) the base takes about three and a half hours on this machine: synthesis 5 minutes (r08), placement 5, clock tree 11, global route 12, detailed route 35, the ECO stage 54 (12 for the repair and global route, 38 for the detailed route, 4 for timing and Vt swaps), the final views 3 and the sign-off run 93 minutes alone at -j 8, with the own checks beside it. The masking revision adds its ECO stage (10, 36 and 4 minutes in r16m) and its own sign-off run (about 95 minutes). build/ may be a link to a folder elsewhere; it is not part of the repository.
+`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. In its parts (runs r17 and r17m) the base takes about three and a half hours on this machine: synthesis 5 minutes (r08), placement 5, clock tree 11, global route 12, detailed route 35, the ECO stage 54 (12 for the repair and global route, 38 for the detailed route, 4 for timing and Vt swaps), the final views 3 and the sign-off run 93 minutes alone at -j 8, with the own checks beside it. The masking revision adds its synthesis (5 minutes), its ECO stage (11, 40 and 4 minutes in r17m) and its own sign-off run (95 minutes in r17m), about two and a half hours, so `make signoff` takes about six hours in all. build/ may be a link to a folder elsewhere; it is not part of the repository.
 
 The own checks of `make signoff` cover what the sign-off command does not measure: the floorplan and scan targets again on the routed database (`check-final`), insertion delay, skew and the macro clock leads (`clock-report`), a four-state reset simulation in Icarus (`reset-check`) and a scan shift through every chain (`scan-shift`). The SDC sets no clock slew limit, so no clock slew script is needed. flow/eco.tcl repairs timing and slew on the routed database between detailed routing and the final views, with the extracted parasitics of the old wires, read into both corners, and placement estimates for every net that it makes or changes; it splits the clock leaves whose register clock pins see too slow an edge (flow/eco_leaves.tcl), gives the scan and input port endpoints a hold margin of their own (flow/eco_hold.tcl), adds useful skew where the clock tree's imbalance costs a register-to-register path its slack (flow/eco_skew.tcl), and routes the whole block again globally (11_eco_groute.odb); flow/eco_route.tcl routes it in detail in a session of its own, fails if a net is left without wires, writes the routed database (11_eco_route.odb) and only then extracts its parasitics into a SPEF file, since the extraction rewrites every wire in memory and drops the router's patches. flow/eco_timing.tcl reads the routed database and that SPEF file, swaps Vt on the failing setup paths and on the drivers of pins within 5% of the slew limit (flow/eco_vt.tcl), which changes no wire, and writes 11_eco.odb; it fails if the router's patches are missing or change. The masking stage uses the same two scripts. The masking revision's targets are in flow/mask.mk (`make mask-synth mask-patch mask-eco mask-final`) and flow/mask_checks.mk (`make eco-check`, the frozen macros, M8/M9 mesh, chains and moved cells against the base). runs/signoff.csv is written by `signoff run --record`, and runs/signoff_eco.csv is the masking revision's record, written by the same command in the patched copy (build/eco/src/runs/signoff.csv) and copied. signoff/mvr.power.toml is generated by `make power-sources` (scripts/gen_power_sources.tcl) from the power grid.
