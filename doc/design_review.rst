@@ -171,3 +171,34 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - low
      - Removed and ignored. The coverage check writes it under build/.
      - commit 4d2cbfe
+
+Weaknesses found in the closure runs
+------------------------------------
+
+Found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF parasitics, and
+by its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Weakness
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The ECO stage's Vt swaps looked each cell of a failing path up by the timer's name, which the database keeps escaped for an instance under an array, so the setup and hold swaps reached only cells at the top level (r17: 3 cells to LVT for hold, with 185 endpoints under the 4 ps margin).
+     - medium
+     - Each cell is taken from its pin in the timing graph (flow/eco_vt.tcl, commit fdace02).
+     - r19: 68 cells to LVT for hold, FF hold -2.2 ps on 21 endpoints at sign-off (r17: -3.1 ps on 29); r17m: 4 cells to SLVT for setup, 6 to LVT for hold. Hold is still open (signoff/pending).
+   * - W2
+     - r17's rebuilt tree put 15 port registers up to 67.6 ps after the mean core_clk arrival at SS, against 62.5 ps, behind five LVT leaf buffers of one branch.
+     - medium
+     - After the route, the leaf buffer of each register more than 55 ps after the mean at SS goes to SLVT where no worst slack falls under its margin (flow/eco_vt.tcl, base only, commit fdace02).
+     - r19's sign-off: 59.1 ps at SS, no port register over (14 leaf buffers to SLVT). The masking revision keeps r17's tree until it is built on r19 (r17m: 68.2 ps, pending).
+   * - W3
+     - Hold endpoints at FF after the ECO stage's whole reroute are left where a flop feeds a flop with no cell between, or through LVT cells only (the neighbour scan's list copies, lane 5's cost paths), which the swaps from SLVT to LVT cannot slow further. A trial with RVT cells, which the flow does not load, took 177 cells and left one such endpoint at -2.2 ps.
+     - medium
+     - Open: RVT cells in the flow for the paths with a cell, and for the others a delay cell after the route with an incremental route of its net, or a larger hold margin before the reroute for endpoints with no cell on their path.
+     - r19: 21 endpoints, worst -2.2 ps; r17m: 4 endpoints, worst -2.1 ps (signoff/pending).

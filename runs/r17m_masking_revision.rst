@@ -133,10 +133,10 @@ What it decided
 
 - IR drop is closed in the revision, on r17's grid: the ir pending row is removed.
 - The revision now carries the base's port register skew, through the clock tree that [frozen] keeps, and a hold
-  miss of its own after its whole reroute: 4 endpoints at FF, all flop-to-flop connections in the neighbour scan
-  with no cell between, which no Vt swap reaches. Both have pending rows.
+  miss of its own after its whole reroute: 4 endpoints at FF, all flop-to-flop copies in the neighbour scan whose
+  only cells are LVT hold buffers, which the swaps (SLVT back to LVT) cannot slow further. Both have pending rows.
 - Slew on the scan enable tree is left as in r16m: fewer pins at SS and TT, more at FF. The remedy is at the base's
   placement, where the tree is built (see the pending row).
 - The Vt swaps of the revision's timing session now reach cells under array instances (commit fdace02; up to r18
   the lookup by the timer's name found only cells at the top level): 4 cells went to SLVT for setup and 6 to LVT for
-  hold. The 4 endpoints left at FF have no cell on their path.
+  hold. The 4 endpoints left at FF have only LVT hold buffers on their paths.

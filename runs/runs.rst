@@ -236,3 +236,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 178,236 cells (own check)
      - 25,823 (sign-off)
+   * - r19 (base: the ECO stage again on r17's stage 9 database, the same route, with the Vt swaps' cell lookup fixed and late register leaves in SLVT; whole sign-off)
+     - 4d2cbfe RTL, fdace02 flow
+     - whole sign-off run (FAIL only on the stale port register skew pending row, whose check now passes: 59.1 ps at SS; open: hold at FF -2.2 ps on 21 endpoints, 17 SE pins over the slew limit at FF, rtl); 24 checks pass
+     - +7.1 (sign-off)
+     - 0
+     - -2.2 at FF (sign-off, TNS -19.3 ps); met at SS and TT
+     - 0 (stages 8 and 11)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 177,462 logic cells routed
+     - 25,744 (sign-off)

@@ -2,33 +2,33 @@
 
 `mvr` is the motion-vector and reference rate estimator of an AV1 encoder's mode-decision engine. For each coding block it takes the motion search's best vector for each of the seven reference frames and the neighbours' mode info, prices every way of coding each vector (NEARESTMV, NEARMV with a DRL index, NEWMV against a stack candidate) from CDFs that adapt to the entropy coder's symbols, and returns the cheapest choice for each reference and the best reference. It is built in ASAP7 at 800 MHz with 12 SRAM macros on an L-shaped outline.
 
-![routed layout, run r17](runs/img/r17_final_layout.png)
+![routed layout, run r19](runs/img/r19_final_layout.png)
 
 ## Targets
 
-One column for each revision. Base figures come from the whole sign-off run of run r17 (RTL of commit 4d2cbfe, the base rebuilt from the grid stage with the flow of commit 9d36837), unless another run is named. The masking revision's figures come from its whole sign-off run r17m (its ECO stage of commit fdace02 on r17's database). Paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+One column for each revision. Base figures come from the whole sign-off run of run r19 (RTL of commit 4d2cbfe, flow of commit fdace02: r17's layout from the grid stage, with the ECO stage's timing session run again), unless another run is named. The masking revision's figures come from its whole sign-off run r17m (its ECO stage of commit fdace02 on r17's database, before r19). Paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Base revision | Masking revision |
 |---|---|---|---|
-| core_clk setup | 1.25 ns, 40 ps uncertainty, 5% OCV | met at SS, TT and FF in both modes, +7.1 ps at SS, r17 | met at SS, TT and FF in both modes, +11.2 ps at SS, r17m |
-| hold, SS, TT and FF | 8 ps uncertainty | fail at FF: -3.1 ps on 29 endpoints in both modes (TNS -39.5 ps), met at SS (+14.0 ps) and TT (+4.9 ps), r17 (r16: met, +0.7 ps at FF) | fail at FF: -2.1 ps on 4 endpoints in both modes (TNS -4.1 ps), flop-to-flop connections with no cell between, met at SS (+18.4 ps) and TT (+12.1 ps), r17m (r16m: met) |
-| slew and capacitance | Liberty's | capacitance met; slew 8 pins over at SS, 12 at TT and 17 at FF, all SE pins of the scan enable tree, worst 348.1 ps at FF, r17 (r16: met) | capacitance met; slew met at SS, 9 pins over at TT and 44 at FF (worst 344.4 ps at FF), all SE pins of the scan enable tree, r17m (r16m: 14 at SS, 20 at FF, worst 396.5 ps) |
-| clock skew and macro clock leads | own clock report | SS 439.3 to 578.8 ps, FF 272.9 to 365.5 ps, three registers clocked later on purpose (useful skew); every macro clock pin ahead of its flops, r17 | clock tree frozen from r17; SS 441.9 to 580.7 ps, FF 274.3 to 366.9 ps; every macro clock pin ahead of its flops, r17m |
-| clock slew at registers | 60 ps (sign-off) | met, no register clock pin over 60 ps at TT, worst 51.8 ps, r17 (r16: 4 pins over, worst 61.0 ps); port register skew 67.6 ps at SS against 62.5 ps (15 of 1,867 over), r17 | met, no register clock pin over 60 ps at TT, worst 53.5 ps; port register skew 68.2 ps at SS against 62.5 ps (15 of 1,867 over, the base's tree), r17m |
-| static IR drop | 2% per rail | VDD 1.85% (12.9 mV) at bank 7 beside the inner corner, VSS 1.58% (11.1 mV), r17 (r16: VDD 2.12%, over) | VDD 1.85% (12.9 mV) at bank 7, VSS 1.58% (11.1 mV) (grid frozen from r17), r17m |
+| core_clk setup | 1.25 ns, 40 ps uncertainty, 5% OCV | met at SS, TT and FF in both modes, +7.1 ps at SS, r19 | met at SS, TT and FF in both modes, +11.2 ps at SS, r17m |
+| hold, SS, TT and FF | 8 ps uncertainty | fail at FF: -2.2 ps on 21 endpoints in both modes (TNS -19.3 ps), worst a flop-to-flop connection with no cell between, met at SS (+14.0 ps) and TT (+4.8 ps), r19 (r17: -3.1 ps on 29 endpoints) | fail at FF: -2.1 ps on 4 endpoints in both modes (TNS -4.1 ps), flop-to-flop copies through LVT hold buffers only, met at SS (+18.4 ps) and TT (+12.1 ps), r17m (r16m: met) |
+| slew and capacitance | Liberty's | capacitance met; slew 8 pins over at SS, 12 at TT and 17 at FF, all SE pins of the scan enable tree, worst 348.1 ps at FF, r19 (as r17, the same route; r16: met) | capacitance met; slew met at SS, 9 pins over at TT and 44 at FF (worst 344.4 ps at FF), all SE pins of the scan enable tree, r17m (r16m: 14 at SS, 20 at FF, worst 396.5 ps) |
+| clock skew and macro clock leads | own clock report | SS 439.3 to 576.1 ps, FF 272.9 to 361.9 ps, three registers clocked later on purpose (useful skew); every macro clock pin ahead of its flops, r19 | clock tree frozen from r17; SS 441.9 to 580.7 ps, FF 274.3 to 366.9 ps; every macro clock pin ahead of its flops, r17m |
+| clock slew at registers | 60 ps (sign-off) | met, no register clock pin over 60 ps at TT, worst 51.8 ps; port register skew met, 59.1 ps at SS against 62.5 ps, r19 (r17: 67.6 ps, 15 of 1,867 over) | met, no register clock pin over 60 ps at TT, worst 53.5 ps; port register skew 68.2 ps at SS against 62.5 ps (15 of 1,867 over, the base's tree), r17m |
+| static IR drop | 2% per rail | VDD 1.85% (12.9 mV) at bank 7 beside the inner corner, VSS 1.58% (11.1 mV), r19 (r16: VDD 2.12%, over) | VDD 1.85% (12.9 mV) at bank 7, VSS 1.58% (11.1 mV) (grid frozen from r17), r17m |
 | throughput | 15 cycles a block (six lanes) | 15 cycles a block, bench | 15 cycles a block with and without a mask, bench |
 | latency, descriptor to result | 32 cycles | 28 cycles, bench | 28 cycles with and without a mask, bench |
 | outline | L, die_area_um2 80,800 to 82,450 | 286.416 x 286.2 um bounding box (81,972 um2), northeast quadrant ceded | same outline (frozen, r17m) |
-| utilisation, SLVT share | 52% start, at most 28% SLVT | 52.01% at the start (r08), 56.50% routed; SLVT 17.8% of 177,462 cells, r17 | 849 cells added by the own check (13 flops, 5 of them renamed base registers; 446 hold buffers of the stage's repair among them), 100 removed, 8 existing moved (limit 300), r17m |
+| utilisation, SLVT share | 52% start, at most 28% SLVT | 52.01% at the start (r08), 56.50% routed; SLVT 17.8% of 177,462 cells, r19 | 849 cells added by the own check (13 flops, 5 of them renamed base registers; 446 hold buffers of the stage's repair among them), 100 removed, 8 existing moved (limit 300), r17m |
 | size | 1.5 times 96,000 cells at synthesis | 154,170 cells after synthesis (RTL unchanged since r08) | 182 gates and 8 flops added by the patch |
-| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r17 | no router marker, no unrouted net, routing check passes, r17m |
-| DRC, LVS | kit deck, no marker beyond a stock block's | pass, r17 | pass, r17m |
-| rtl check | final netlist against the RTL | fail: 4,172 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r17 | fail: 4,134 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r17m |
-| power | | 108.6 mW at TT on the workload, r17 (an estimate: the SRAMs' share rests on their typical views; r16: 108.4 mW) | 108.6 mW at TT on the workload, r17m (estimate) |
+| routing | signals on M1 to M7 | no overflow, no router marker, no unrouted net, routing check passes, r19 | no router marker, no unrouted net, routing check passes, r17m |
+| DRC, LVS | kit deck, no marker beyond a stock block's | pass, r19 | pass, r17m |
+| rtl check | final netlist against the RTL | fail: 4,172 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass, r19 | fail: 4,134 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass, r17m |
+| power | | 108.6 mW at TT on the workload, r19 (an estimate: the SRAMs' share rests on their typical views) | 108.6 mW at TT on the workload, r17m (estimate) |
 
-Neither revision is signed off. The base revision is run r17 (runs/r17_macro_grid.rst), rebuilt from the grid stage with M5 straps over the SRAMs at twice the density, clock leaves split from 55 ps and SLVT leaf buffers after the route. Its whole sign-off run (`signoff run signoff/mvr.toml -j 8 --record`, 93 minutes, alone on the machine) ended SIGNOFF FAIL: 23 checks pass, among them drc, lvs, routing, parasitics, corners, power and goals. The static drop now passes on both rails (VDD 1.85%, VSS 1.58%; r16: VDD 2.12%) and every register clock pin is within 60 ps at TT (worst 51.8 ps); ir and clocks reported failures only because their pending rows had become stale, and those rows are removed. Three misses are new against r16 and now stand in signoff/pending: hold at FF (-3.1 ps on 29 endpoints), slew on 17 SE pins of the scan enable tree at FF (worst 348.1 ps), both left by the ECO stage's whole reroute, and the skew across core_clk's port registers at SS (67.6 ps against 62.5 ps) from the rebuilt tree; rtl misses on its pending row. Run r18 (runs/r18_eco_scan_enable_split.rst) tried a larger hold margin and a split of the slowest scan enable nets in the ECO stage, and both misses grew, so neither change is kept. The masking revision was rebuilt on r17 as run r17m (runs/r17m_masking_revision.rst), and its whole sign-off run (95 minutes) ended SIGNOFF FAIL with 23 checks passed, goals among them (8 existing cells moved against 300): IR drop now passes on r17's grid (its stale pending row is removed), and three misses stand in signoff/pending, hold at FF (-2.1 ps on 4 flop-to-flop endpoints), the port register skew of the base's frozen tree (68.2 ps) and SE slew at TT and FF (44 pins at FF, worst 344.4 ps), besides rtl. The own checks pass on r17: floorplan and scan targets (`check-final`, utilisation 56.50%, SLVT 17.8%), the four-state reset check, the scan shift of all eight chains and the clock report; on r17m the revision's own check (`make eco-check`), the reset check, the scan shift and the clock report pass. Both revisions' hand-off views were built from r17 and r17m (`make views`) and pass their check. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
+Neither revision is signed off. The base revision is run r19 (runs/r19_eco_vt_lookup.rst): r17's layout, rebuilt from the grid stage with M5 straps over the SRAMs at twice the density (runs/r17_macro_grid.rst), with the ECO stage run again on it and the same route. Its timing session now finds each cell of a failing path from its timing pin, where a lookup by name had missed every cell under an array instance, and moves the leaf buffers of late registers to SLVT. Its whole sign-off run (`make signoff-base`, 99 minutes) ended SIGNOFF FAIL with 24 checks passed, drc, lvs, routing, ir, power and goals among them; clocks failed only on the port register skew's pending row, which the run closed (59.1 ps against 62.5 ps; r17: 67.6 ps) and which is removed. Three misses stand in signoff/pending: hold at FF (-2.2 ps on 21 endpoints; r17: -3.1 ps on 29), worst on a flop feeding a flop with no cell between, left by the ECO stage's whole reroute; slew on 17 SE pins of the scan enable tree at FF (worst 348.1 ps); and rtl. Run r18 (runs/r18_eco_scan_enable_split.rst) tried a larger hold margin and a split of the slowest scan enable nets in the ECO stage, and both misses grew, so neither change is kept. The masking revision was rebuilt on r17 as run r17m (runs/r17m_masking_revision.rst), before r19, and its whole sign-off run (95 minutes) ended SIGNOFF FAIL with 23 checks passed, goals among them (8 existing cells moved against 300): IR drop now passes on r17's grid (its stale pending row is removed), and three misses stand in signoff/pending, hold at FF (-2.1 ps on 4 flop-to-flop endpoints), the port register skew of r17's frozen tree (68.2 ps), which r19 closes in the base, and SE slew at TT and FF (44 pins at FF, worst 344.4 ps), besides rtl. It has not yet been built on r19's database. The own checks pass on r19: floorplan and scan targets (`check-final`, utilisation 56.50%, SLVT 17.8%), the four-state reset check, the scan shift of all eight chains and the clock report; on r17m the revision's own check (`make eco-check`), the reset check, the scan shift and the clock report pass. Both revisions' hand-off views were built from r19 and r17m (`make views`) and pass their check. Release 1.0 has not been made, since `signoff run --release` needs every check passed.
 
-Run r17 closed static IR drop and clock slew in the base: the sign-off's voltage file of r16 put most of the drop at the banks in the macro grid between the mesh and each SRAM's M4 bars, and a trial of the denser grid on r16's layout gave 1.85%, the figure that r17's sign-off then measured. Run r16 (runs/r16_eco_fast_corner_parasitics.rst) found that the ECO stage's sessions read each extracted file into the slow corner only; with the file read into both corners the repair sizes the tree on the FF wires. Run r13 (runs/r13_eco_patches_kept.rst) found why r10 to r12 failed DRC: the ECO stage wrote its database after its extraction, which drops the router's patches. The estimates of placement and global route were fitted to the block's own wires (runs/r08_rc_fit.rst), and the fit is not yet read by the stages.
+Run r19 closed the port register skew in the base, and its hold miss fell from 29 to 21 endpoints. Run r17 closed static IR drop and clock slew in the base: the sign-off's voltage file of r16 put most of the drop at the banks in the macro grid between the mesh and each SRAM's M4 bars, and a trial of the denser grid on r16's layout gave 1.85%, the figure that r17's sign-off then measured. Run r16 (runs/r16_eco_fast_corner_parasitics.rst) found that the ECO stage's sessions read each extracted file into the slow corner only; with the file read into both corners the repair sizes the tree on the FF wires. Run r13 (runs/r13_eco_patches_kept.rst) found why r10 to r12 failed DRC: the ECO stage wrote its database after its extraction, which drops the router's patches. The estimates of placement and global route were fitted to the block's own wires (runs/r08_rc_fit.rst), and the fit is not yet read by the stages.
 
 The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) and ECO stage (flow/mask.tcl, then the base's detailed route and timing scripts) built its layout on r17's routed database (runs/r17m_masking_revision.rst; r16m on r16's, r15m on r15's, r13m on r13's), and its whole sign-off ran from the patched copy (`signoff run signoff/mvr_eco.toml`).
 
