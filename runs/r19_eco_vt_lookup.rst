@@ -128,7 +128,8 @@ What it decided
 - Hold at FF is better but not met: 21 endpoints, worst -2.2 ps, on a flop feeding a flop with no cell between, whose
   capture leaf is SLVT already. Of the five worst in the run's report, two more are flop-to-flop copies of the
   neighbour scan through one LVT hold buffer, one a lane 5 register feeding another through one LVT hold buffer and
-  one lane 5's cost path with every cell in LVT: the swaps from SLVT to LVT have nothing left to slow on them. The pending row lists the remedies left.
+  one lane 5's cost path with every cell in LVT: the swaps from SLVT to LVT have nothing left to slow on them. The
+  pending row lists the remedies left.
 - Slew is unchanged, as the route is r17's.
 - The masking revision r17m was built on r17's database, before this run; the base's ECO timing session now differs
   from the one r17m's frozen tree came from (14 leaf buffers and 68 data cells in another Vt), so the revision must be
