@@ -1,12 +1,13 @@
 # TIMING AND VT SWAPS OF A POST-ROUTE ECO, IN A SESSION OF ITS OWN
 # Reads the routed database of flow/eco_route.tcl and its SPEF file, times the block at both corners, swaps Vt on
-# the failing setup paths (flow/eco_vt.tcl) and writes the stage's database. It runs no extraction, so the wires
-# stay as the router wrote them; the router's patches are counted on reading and before writing, and the stage
-# fails if the count is zero or has changed (flow/wire_patches.tcl).
+# the failing setup and hold paths (flow/eco_vt.tcl, with the RVT cells of flow/rvt.tcl) and writes the stage's
+# database. It runs no extraction, so the wires stay as the router wrote them; the router's patches are counted on
+# reading and before writing, and the stage fails if the count is zero or has changed (flow/wire_patches.tcl).
 #
 # Environment: ECO_TAG (eco or mask), ECO_IN (the routed database), ECO_OUT (the stage's database) and ECO_DIR (the
 # flow folder of the revision; the SPEF file is ECO_DIR/eco/11_eco.spef).
 source flow/corners.tcl
+source flow/rvt.tcl
 source flow/wire_patches.tcl
 foreach name {ECO_TAG ECO_IN ECO_OUT ECO_DIR} {
     if {![info exists ::env($name)]} {
@@ -16,6 +17,7 @@ foreach name {ECO_TAG ECO_IN ECO_OUT ECO_DIR} {
 set tag $::env(ECO_TAG)
 set dir $::env(ECO_DIR)
 read_stage $::env(ECO_IN)
+read_rvt
 read_constraints_after_tree
 set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]

@@ -86,35 +86,57 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
 }
 
 # HOLD
-# SLVT cells on data paths that still miss hold go back to LVT where setup keeps its margin. In run r13 the worst
-# hold path at FF (input port sym_data[6] to u_cdf/g_context[62].u_context.selected, -7.3 ps in the sign-off) runs
-# through an SLVT input buffer and an SLVT AND4 that the setup repair had chosen. LVT is slower at every corner, so a
-# swap stays only if the worst setup slack at each corner stays at or above vt_margin, or does not fall where it
-# was already lower. The stage's hold at FF read 2 ps better than the sign-off's in r12 and r13, so the swaps aim at
-# vt_hold_margin.
+# Cells on data paths that still miss hold go one threshold slower where setup keeps its margin: SLVT to LVT, and
+# from run r20 LVT on to RVT (flow/rvt.tcl), a step a round. In run r13 the worst hold path at FF (input port
+# sym_data[6] to u_cdf/g_context[62].u_context.selected, -7.3 ps in the sign-off) ran through an SLVT input buffer and
+# an SLVT AND4 that the setup repair had chosen; in run r19 the paths left at FF (-2.2 ps on 21 endpoints) had only
+# LVT cells, most of them hold buffers, which the step to LVT cannot slow. A slower threshold is slower at every
+# corner, so a swap stays only if the worst setup slack at each corner stays at or above vt_margin, or does not fall
+# where it was already lower. The stage's hold at FF read 2 ps better than the sign-off's in r12 and r13, so the
+# swaps aim at vt_hold_margin.
+#
+# A path with no logic cell left to slow (r19's worst at FF, u_nbr_scan/g_fill_list[2].g_entry[4].vector_q[4] to
+# g_read_list[2].mv_n[1][4], is a flop feeding a flop with no cell between) has its launch flop taken one threshold
+# slower instead, which delays its output. Such a swap also moves the flop's own setup and hold times and every path
+# from it, so for flops and cells alike a swap stays only if, besides the setup rule, the total negative hold slack
+# at FF does not grow and no new pin goes over its slew limit (an RVT driver has no SLVT twin for the slew swaps
+# below). A trial on r17's sign-off parasitics took 177 cells to RVT and left that one flop-to-flop endpoint.
 set vt_hold_margin 4.0
 
-proc vt_lvt_twin {master_name} {
-    if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
-        return ""
+proc vt_slower_twin {master_name} {
+    if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+        return $twin
     }
-    return $twin
+    if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin]} {
+        return $twin
+    }
+    return ""
 }
 
-# Data cells of a hold path: every SLVT logic cell ahead of the startpoint (the pins run from the endpoint back),
-# off the clock nets.
+# Data cells of a hold path: every SLVT or LVT logic cell ahead of the startpoint (the pins run from the endpoint
+# back), off the clock nets. With none, the launch flop if it has a slower twin: the startpoint's register (the
+# timer names its output pin), other than the endpoint's own.
 proc vt_hold_cells {path_end} {
     global vt_block
     set cells {}
+    set launch NULL
     set start [get_full_name [get_property $path_end startpoint]]
+    set end_inst [vt_pin_inst [get_property $path_end endpoint]]
     foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
-        if {$name eq $start} break
         set inst [vt_pin_inst $pin]
+        if {$name eq $start} {
+            # The startpoint is the launch flop's output pin.
+            if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+                ($end_inst eq "NULL" || [$inst getName] ne [$end_inst getName])} {
+                set launch $inst
+            }
+            break
+        }
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock]} continue
-        if {[vt_lvt_twin [$master getName]] eq ""} continue
+        if {[vt_slower_twin [$master getName]] eq ""} continue
         set on_clock 0
         foreach term [$inst getITerms] {
             set net [$term getNet]
@@ -124,6 +146,9 @@ proc vt_hold_cells {path_end} {
         }
         if {$on_clock} continue
         dict set cells [$inst getName] $inst
+    }
+    if {[dict size $cells] == 0 && $launch ne "NULL" && [vt_slower_twin [[$launch getMaster] getName]] ne ""} {
+        dict set cells [$launch getName] $launch
     }
     return $cells
 }
@@ -136,10 +161,16 @@ proc vt_setup_worst {} {
     return $worst
 }
 
-set to_lvt 0
+proc vt_hold_state {} {
+    list [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]] \
+        [sta::max_slew_violation_count]
+}
+
+set to_slower {}
 set kept_by_setup 0
+set kept_by_hold 0
 set tried {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     # The cells are taken from every failing path before any swap, since a swap leaves the paths found stale.
     set failing [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                      -slack_max $vt_hold_margin]
@@ -150,31 +181,46 @@ for {set round 1} {$round <= 5} {incr round} {
     set endpoints [llength $failing]
     set round_swaps 0
     set current [vt_setup_worst]
+    set state [vt_hold_state]
     dict for {name inst} $round_cells {
-        if {[dict exists $tried $name]} continue
-        dict set tried $name 1
         set old [[$inst getMaster] getName]
-        replace_cell $name [vt_lvt_twin $old]
+        if {[dict exists $tried "$name $old"]} continue
+        dict set tried "$name $old" 1
+        set new [vt_slower_twin $old]
+        replace_cell $name $new
         set after [vt_setup_worst]
+        set after_state [vt_hold_state]
         set keep 1
         foreach b $current a $after {
             if {$a < $vt_margin && $a < $b} {
                 set keep 0
             }
         }
+        if {!$keep} {
+            incr kept_by_setup
+        } elseif {[lindex $after_state 0] < [lindex $state 0] - 0.01 || [lindex $after_state 1] > [lindex $state 1]} {
+            set keep 0
+            incr kept_by_hold
+        }
         if {$keep} {
             set current $after
-            incr to_lvt
+            set state $after_state
+            regexp {_ASAP7_75t_(SL|L|R)$} $new -> flavour
+            dict incr to_slower [expr {[[$inst getMaster] isSequential] ? "flop $flavour" : $flavour}]
             incr round_swaps
         } else {
             replace_cell $name $old
-            incr kept_by_setup
         }
     }
-    puts "eco_vt: hold round $round, $endpoints endpoints under $vt_hold_margin ps, $round_swaps cells to LVT"
+    puts "eco_vt: hold round $round, $endpoints endpoints under $vt_hold_margin ps, $round_swaps cells one threshold slower"
     if {$round_swaps == 0} break
 }
-puts "eco_vt: $to_lvt cells to LVT for hold, $kept_by_setup left in SLVT for setup"
+set to_lvt [expr {[dict exists $to_slower L] ? [dict get $to_slower L] : 0}]
+set to_rvt [expr {[dict exists $to_slower R] ? [dict get $to_slower R] : 0}]
+set flops_slower [expr {([dict exists $to_slower "flop L"] ? [dict get $to_slower "flop L"] : 0) + \
+                        ([dict exists $to_slower "flop R"] ? [dict get $to_slower "flop R"] : 0)}]
+puts "eco_vt: $to_lvt cells to LVT and $to_rvt to RVT for hold, $flops_slower launch flops one threshold slower;\
+      $kept_by_setup swaps taken back for setup, $kept_by_hold for hold or slew"
 
 # CLOCK LEAF BUFFERS
 # An endpoint that still misses after the data swaps is one whose clocks differ by more than its data path can give

@@ -46,7 +46,7 @@ $(FLOW_DIR)/11_eco_route.odb: $(call stamp,$(FLOW_DIR)/11_eco_groute.odb flow/co
 	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco_route.log
 
 # Timing and Vt swaps read the routed database and its SPEF file, in a session with no extraction.
-$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_route.odb flow/corners.tcl flow/eco_timing.tcl \
+$(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_route.odb flow/corners.tcl flow/rvt.tcl flow/eco_timing.tcl \
                                      flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
 	$(call run_stage,11_eco,flow/eco_timing.tcl,ECO_TAG=eco ECO_IN=$(FLOW_DIR)/11_eco_route.odb \
 	    ECO_OUT=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(FLOW_DIR))
@@ -60,10 +60,12 @@ eco: $(FLOW_DIR)/11_eco.odb
 # layout in the kit and stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FINAL_DIR := $(FLOW_DIR)/final
+# RVT comes in only through the ECO stage's hold swaps (flow/rvt.tcl).
 FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-              $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-FINAL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+FINAL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(FINAL_DIR)/mvr.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
 	$(call run_stage,10_final,flow/final.tcl)

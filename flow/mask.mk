@@ -2,7 +2,7 @@
 MASK_DIR := build/eco/flow
 MASK_SRC := build/eco/src
 MASK_RESULTS := $(FLOW_DIR)/orfs/results/asap7/mvr/mask
-MASK_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,\
+MASK_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
                  $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -48,7 +48,7 @@ mask-patch: $(MASK_DIR)/patch.tcl
 # ECO ON THE ROUTED BASE
 # The patch goes onto the base after its own post-route stage, and the whole block is routed again. The router
 # takes every core but one, as in the base.
-$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/mask.tcl constraints/mvr.sdc) \
+$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/mask.tcl constraints/mvr.sdc) \
                                $(MASK_DIR)/patch.tcl
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask 11_eco_groute"
@@ -71,7 +71,7 @@ $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/co
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_route.log
 
 # Timing and Vt swaps, with the base's script.
-$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.tcl flow/eco_timing.tcl \
+$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.tcl flow/rvt.tcl flow/eco_timing.tcl \
                                      flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco"
 	@ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_route.odb ECO_OUT=$(MASK_DIR)/11_eco.odb ECO_DIR=$(MASK_DIR) \

@@ -1,7 +1,10 @@
 source flow/corners.tcl
+source flow/rvt.tcl
 set start [expr {[info exists ::env(MASK_START)] ? $::env(MASK_START) : "build/flow/11_eco.odb"}]
 set patch [expr {[info exists ::env(MASK_PATCH)] ? $::env(MASK_PATCH) : "build/eco/flow/patch.tcl"}]
 read_stage $start
+# The base's hold swaps leave RVT cells in its database.
+read_rvt
 read_constraints_after_tree
 set db [ord::get_db]
 set block [ord::get_db_block]

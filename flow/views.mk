@@ -11,7 +11,7 @@ VIEWS_POWER ?= signoff/mvr.power.toml
 
 # The supply pins are the straps under the bump pads, squares of this side (um) around the feed points.
 VIEWS_PAD ?= 16
-VIEWS_VT ?= LVT SLVT
+VIEWS_VT ?= LVT SLVT RVT
 VIEWS_CORNERS := SS FF
 VIEWS_SPEF_CORNERS := SS TT FF
 VIEWS_MODES := func shift

@@ -7,7 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach vt $::env(VIEWS_VT) {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
 }
 

@@ -9,7 +9,7 @@ define_corners SS FF
 foreach corner {SS FF} {
     foreach vt $::env(VIEWS_VT) {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
         }
     }
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib

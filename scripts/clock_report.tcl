@@ -1,11 +1,14 @@
 # Insertion delay and skew of core_clk at its registers, and the lead of each macro clock pin over the mean of the
 # flops that feed the macro, at both corners. The macro pins must lead (R12), or the check fails.
 source flow/corners.tcl
+source flow/rvt.tcl
 set db_file build/flow/final/mvr.odb
 if {[info exists ::env(CHECK_DB)]} {
     set db_file $::env(CHECK_DB)
 }
 read_stage $db_file
+# The ECO stage's hold swaps leave RVT cells, flops among them.
+read_rvt
 read_constraints_after_tree
 set block [ord::get_db_block]
 

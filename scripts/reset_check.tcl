@@ -48,8 +48,9 @@ file mkdir $out_dir
 puts "reset_check: netlist $netlist"
 
 # CELL MODELS
-# The kit ships RVT models only, so each threshold flavour gets a renamed copy. These are the Liberate models with
-# their UDP tables, which give X on an X data or enable; the flow's own dff.v would turn an X clock edge into a load.
+# The kit ships RVT models only, so each threshold flavour gets a renamed copy (RVT's keeps the models' names). These
+# are the Liberate models with their UDP tables, which give X on an X data or enable; the flow's own dff.v would turn
+# an X clock edge into a load.
 set source ""
 foreach file $cell_files {
     set handle [open $file]
@@ -64,7 +65,7 @@ if {$delayed == 0} {
     fail "no flop or latch output found in the cell models"
 }
 set model_files {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     set file $out_dir/cells_$flavour.v
     set handle [open $file w]
     puts -nonewline $handle [regsub -all {_ASAP7_75t_R\M} $source "_ASAP7_75t_$flavour"]

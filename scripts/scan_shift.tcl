@@ -16,6 +16,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # NETLIST
 suppress_message ORD 2011
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+             asap7sc7p5t_28_R_1x_220121a.lef
              fakeregfile_64x64.lef fakeram7_64x256.lef} {
     read_lef $platform/lef/$lef
 }
@@ -156,7 +157,8 @@ foreach inst [$block getInsts] {
 puts "scan_shift: $netlist, $scan_flops scan flops, $unchained off the chains, lengths $lengths"
 
 # CELL MODELS
-# The kit's models carry the RVT names, so each is copied under the LVT and SLVT names of the same function.
+# The kit's models carry the RVT names, so each is copied under the LVT and SLVT names of the same function, and
+# kept under its own for the RVT cells of the hold swaps.
 # Flop and latch outputs get 10 ps: the models have no delay, and a flop whose clock passes more zero-delay buffers
 # or gates than its neighbour's would otherwise sample the neighbour's new output.
 set models [open $out_dir/cells.v w]
@@ -166,7 +168,7 @@ foreach file [concat [lsort [glob $platform/verilog/stdcell/asap7sc7p5t_*_RVT_*.
     set text [read $handle]
     close $handle
     incr delayed [regsub -all {buf \((QN?), (int_fwire_IQN?)\);} $text {buf #0.01 (\1, \2);} text]
-    foreach flavour {L SL} {
+    foreach flavour {L SL R} {
         puts $models [regsub -all {_ASAP7_75t_R\M} $text _ASAP7_75t_$flavour]
     }
 }
