@@ -11,7 +11,7 @@ if {[info exists ::env(BROKEN_NETLIST)]} {
 suppress_message ORD 2011
 set lef $::env(FLOW_HOME)/platforms/asap7/lef
 foreach file {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
-              fakeregfile_64x64.lef fakeram7_64x256.lef} {
+              asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeram7_64x256.lef} {
     read_lef $lef/$file
 }
 read_verilog $netlist

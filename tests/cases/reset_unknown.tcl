@@ -10,7 +10,7 @@ if {[info exists ::env(RESET_BAD_NETLIST)]} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
-             fakeregfile_64x64.lef fakeram7_64x256.lef} {
+             asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeram7_64x256.lef} {
     read_lef $platform/lef/$lef
 }
 read_verilog $netlist
