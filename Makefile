@@ -51,12 +51,23 @@ signoff-base: final
 	exit $$status
 
 # The masking revision: its ECO stage on the base's routed database, its final views, its sign-off from the patched
-# copy, the check of what [frozen] cannot name, and the scan shift and reset checks on its netlist.
+# copy, and beside it the check of what [frozen] cannot name and the scan shift and reset checks on its netlist.
 MASK_FINAL_DIR := build/eco/flow/final
 signoff-eco: mask-final eco-src
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
+	$(MAKE) --no-print-directory mask-own-checks > $(FLOW_DIR)/logs/mask_own_checks.log 2>&1 & own=$$!; \
 	(cd $(ECO_SRC) && signoff run signoff/mvr_eco.toml -j $(SIGNOFF_JOBS) --record) || status=1; \
+	wait $$own || status=1; \
+	cat $(FLOW_DIR)/logs/mask_own_checks.log; \
+	exit $$status
+
+# The masking revision's own checks, which need no extracted parasitics, run beside its sign-off. Each one runs,
+# and the target fails if any of them failed.
+.PHONY: mask-own-checks
+mask-own-checks: mask-final
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	tclsh scripts/reset_check.tcl $(MASK_FINAL_DIR)/mvr.v build/reset_check/mask || status=1; \
 	NETLIST=$(MASK_FINAL_DIR)/mvr.v SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift_mask openroad -no_init -exit -threads 1 \
