@@ -175,8 +175,8 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
 Weaknesses found in the closure runs
 ------------------------------------
 
-Found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF parasitics, and
-by its sign-off.
+W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
+parasitics, and by its sign-off; W4 by the clock report on r20.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,12 @@ by its sign-off.
      - After the route, the leaf buffer of each register more than 55 ps after the mean at SS goes to SLVT where no worst slack falls under its margin (flow/eco_vt.tcl, base only, commit fdace02).
      - r19's sign-off: 59.1 ps at SS, no port register over (14 leaf buffers to SLVT). The masking revision keeps r17's tree until it is built on r19 (r17m: 68.2 ps, pending).
    * - W3
-     - Hold endpoints at FF after the ECO stage's whole reroute are left where a flop feeds a flop with no cell between, or through LVT cells only (the neighbour scan's list copies, lane 5's cost paths), which the swaps from SLVT to LVT cannot slow further. A trial with RVT cells, which the flow does not load, took 177 cells and left one such endpoint at -2.2 ps.
+     - Hold endpoints at FF after the ECO stage's whole reroute are left where a flop feeds a flop with no cell between, or through LVT cells only (the neighbour scan's list copies, lane 5's cost paths), which the swaps from SLVT to LVT cannot slow further. A trial with RVT cells, which the flow did not load, took 177 cells and left one such endpoint at -2.2 ps.
      - medium
-     - Open: RVT cells in the flow for the paths with a cell, and for the others a delay cell after the route with an incremental route of its net, or a larger hold margin before the reroute for endpoints with no cell on their path.
-     - r19: 21 endpoints, worst -2.2 ps; r17m: 4 endpoints, worst -2.1 ps (signoff/pending).
+     - The hold swaps go on from LVT to RVT, and a path with no cell left to slow has its launch flop taken one threshold slower, each swap kept only where setup keeps its margin and neither the FF hold TNS nor the slew violations grow (flow/eco_vt.tcl and flow/rvt.tcl, commits c991c2f and 7a20b65).
+     - r20's sign-off: hold met at every corner in both modes, +4.0 ps at FF (312 cells and 27 launch flops to RVT; r19: -2.2 ps on 21 endpoints). The masking revision takes the same swaps in its own timing session (r20m).
+   * - W4
+     - A session that read the RVT Liberty after a database already holding RVT cells left those instances tied to no Liberty cell: the clock report on r20 counted 26,849 registers where there are 26,876 (its 27 RVT flops missing), and the masking stage's first repair on r20 timed the RVT cells as unknown.
+     - medium
+     - The RVT Liberty is read before any database (flow/rvt.tcl, commit 7a20b65); the first masking stage on r20 was discarded and run again.
+     - The clock report on r20 again with the fix: 26,876 registers. The base's timing session with the fix gives r20's database exactly.

@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r19, the base revision's latest routed database and its whole sign-off run, unless another run is named; r19 has r17's layout with the ECO stage's Vt swaps run again. The masking revision's layout is run r17m, built on r17's routed database before r19. The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r20, the base revision's latest routed database and its whole sign-off run, unless another run is named; r20 has r17's layout and route with the ECO stage's Vt swaps run again (r19, then r20 with the hold swaps going on to RVT). The masking revision's layout is run r17m, built on r17's routed database before r19. The block is not signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -77,13 +77,13 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - SS
      - FF
    * - final database (clock report on extracted parasitics)
-     - 439.3 to 576.1 ps, mean 504.0 ps (run r19; r17: 439.3 to 578.8 ps)
-     - 272.9 to 361.9 ps, mean 313.3 ps (run r19; r17: 272.9 to 365.5 ps)
+     - 439.3 to 576.1 ps, mean 504.1 ps (run r20, as r19; r17: 439.3 to 578.8 ps)
+     - 272.9 to 361.9 ps, mean 313.3 ps (run r20, as r19; r17: 272.9 to 365.5 ps)
    * - clock tree stage, placement estimate (run r17)
      - 449.2 to 578.6 ps, mean 523.3 ps
      - 281.9 to 372.7 ps, mean 326.3 ps
 
-Run r17's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), ten leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net, and seven leaf buffers are SLVT after the route, six for setup or hold and one for the edge at its register clock pins. In run r19 fourteen more leaf buffers are SLVT, those of the registers whose arrival at SS was more than 55 ps after the mean, so that every register on a port path is within 62.5 ps of the mean (59.1 ps at SS). The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+Run r17's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), ten leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net, and seven leaf buffers are SLVT after the route, six for setup or hold and one for the edge at its register clock pins. In run r19 fourteen more leaf buffers are SLVT, those of the registers whose arrival at SS was more than 55 ps after the mean, so that every register on a port path is within 62.5 ps of the mean (59.1 ps at SS, as in r20). Run r20's hold swaps change no clock cell. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------
@@ -159,13 +159,13 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
    * - VDD
      - 24
      - 2% of the rail
-     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L (runs r17 and r19; runs r13, r15 and r16 with the sparser macro grid: 2.12%, over the limit)
+     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L (runs r17, r19 and r20; runs r13, r15 and r16 with the sparser macro grid: 2.12%, over the limit)
    * - VSS
      - 24
      - 2% of the rail
-     - 1.58% (11.1 mV) (runs r17 and r19; r16: 1.93%)
+     - 1.58% (11.1 mV) (runs r17, r19 and r20; r16: 1.93%)
 
-The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW on run r17's final database (r16: 108.4 mW, 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each), so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
+The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW on run r20's final database (r17: the same; r16: 108.4 mW, 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each), so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
 Reference mask (masking revision)
 ---------------------------------
@@ -202,7 +202,7 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r19) setup is met at every corner in both modes (+7.1 ps at SS), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 51.8 ps), the port registers are within 62.5 ps of the mean clock arrival (59.1 ps at SS), capacitance is met, and drc, lvs and routing pass; but hold misses at FF by 2.2 ps on 21 endpoints, and 17 SE pins of the scan enable tree exceed the slew limit at FF (8 at SS, worst 348.1 ps). The masking revision (run r17m, on r17) meets setup at every corner (+11.2 ps at SS), the static drop (VDD 1.85%, VSS 1.58%) and the register clock slew, and drc, lvs, routing and its goals pass; but hold misses at FF by 2.1 ps on 4 flop-to-flop endpoints, it carries r17's port register skew through the frozen tree (68.2 ps at SS), which r19 closes in the base, and 44 SE pins exceed the slew limit at FF (9 at TT, none at SS, worst 344.4 ps). The pending lists of the sign-off hold each miss with its figure.
+- Neither revision is signed off. In the base (run r20) setup and hold are met at every corner in both modes (+8.1 ps setup at SS, +4.0 ps hold at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 51.8 ps), the port registers are within 62.5 ps of the mean clock arrival (59.1 ps at SS), capacitance is met, and drc, lvs and routing pass; but 17 SE pins of the scan enable tree exceed the slew limit at FF (8 at SS, worst 348.1 ps), and the rtl check fails on register names. The masking revision (run r17m, on r17) meets setup at every corner (+11.2 ps at SS), the static drop (VDD 1.85%, VSS 1.58%) and the register clock slew, and drc, lvs, routing and its goals pass; but hold misses at FF by 2.1 ps on 4 flop-to-flop endpoints, it carries r17's port register skew through the frozen tree (68.2 ps at SS), which r19 closes in the base, and 44 SE pins exceed the slew limit at FF (9 at TT, none at SS, worst 344.4 ps). The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
 - The base revision's hand-off views were written from run r19's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r17m's final database and its sign-off parasitics (`make views VIEWS_DIR=build/views_eco ...`, see runs/r17m_masking_revision.rst), and their check passed.

@@ -246,3 +246,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 177,462 logic cells routed
      - 25,744 (sign-off)
+   * - r20 (base: the ECO timing session again on r19's route, with hold swaps on to RVT and to the launch flops of paths with no cell; whole sign-off)
+     - 4d2cbfe RTL, c991c2f flow (7a20b65 gives the same database)
+     - whole sign-off run (FAIL only on the stale hold pending row, whose check now passes at every corner: +4.0 ps at FF; open: 17 SE pins over the slew limit at FF, rtl); 25 checks pass
+     - +8.1 (sign-off)
+     - 0
+     - +4.0 at FF, +13.7 at TT, +18.4 at SS (sign-off)
+     - 0 (stages 8 and 11)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 177,462 logic cells routed (339 in RVT)
+     - 25,744 (sign-off)
