@@ -73,8 +73,16 @@ foreach net [$block getNets] {
 puts "$tag: [llength $unrouted] nets with two or more pins have no wires"
 
 # FILL
+# The placer fills each gap with cells of its neighbours' threshold implant, so the RVT fillers join the list where
+# the database holds RVT cells: in the masking revision, which starts from the base's hold swaps (run r20m's first
+# detailed route stopped here on DPL-0050, no fillers for RVTN). The base routes before any RVT cell exists, and its
+# list is as before.
+set fill_flavours {L SL}
+if {[[ord::get_db] findMaster FILLER_ASAP7_75t_R] ne "NULL"} {
+    lappend fill_flavours R
+}
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour $fill_flavours {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
