@@ -78,8 +78,9 @@ Own checks, check tests and clock report
 Sign-off
 --------
 
-``make signoff-base`` ran the whole sign-off at ``-j 8`` in 99 minutes, with the own checks beside it; a first run
-of the masking revision's repair and global route, later discarded, ran beside it for 11 minutes::
+``make signoff-base`` took 105 minutes: the final views (3), the whole sign-off at ``-j 8`` (99, 10:04 to 11:43) with
+the own checks beside it, and the clock report. A first run of the masking revision's repair and global route,
+later discarded, ran beside the sign-off for 11 minutes::
 
    SIGNOFF FAIL mvr (not signed off): 25 passed; failed: slack; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
    FAIL  slack        36 of 37 items passed

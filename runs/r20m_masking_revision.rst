@@ -4,7 +4,7 @@ r20m: the masking revision on r20, with the RVT hold swaps
 Run r20m built the reference masking revision on run r20's ECO stage database (build/flow/11_eco.odb of r20) with
 the masking stage of commit daa79a0: flow/mask.tcl with the RVT Liberty of flow/rvt.tcl read before the database
 (commit 7a20b65), then the base's flow/eco_route.tcl with RVT fillers (commit daa79a0) and flow/eco_timing.tcl with
-the hold swaps of commit c991c2f. Then its final views, its own checks, and a partial sign-off from the patched copy
+the hold swaps of commit c991c2f. Then its final views, its own checks, a partial sign-off from the patched copy
 (``make eco-src``, then ``signoff run signoff/mvr_eco.toml --only parasitics,slack,electrical,clocks,frozen,bench,goals
 -j 8 --out build/signoff/mvr_eco_part`` in build/eco/src), beside a CI run of ``.ci/run`` on a clean clone for its
 first 7 minutes and the revision's own checks. The whole sign-off run of signoff/mvr_eco.toml was not made on r20m:
@@ -70,8 +70,18 @@ Own checks
    scan_shift: all 8 chains shift on build/eco/flow/final/mvr.v
 
 The 13 new flops are the seven REF_MASK bits, the write-wait flag and five base registers renamed after the patched
-synthesis (the [frozen] table's except list). The clock report and the views were not run on r20m: both read the
-sign-off's extracted parasitics of the revision, and the partial run's came too late in this stop.
+synthesis (the [frozen] table's except list). The clock report ran on the partial run's extracted parasitics
+(``CHECK_DB=build/eco/flow/final/mvr.odb SPEF_DIR=build/eco/src/build/signoff/mvr_eco_part/parasitics``)::
+
+   clock_report: SS core_clk at 26884 registers, insertion 444.2 to 578.8 ps (mean 507.7), skew 134.5 ps
+   clock_report: FF core_clk at 26884 registers, insertion 275.5 to 362.9 ps (mean 315.6), skew 87.4 ps
+   clock_report: pass, every macro clock pin leads its flops on build/eco/flow/final/mvr.odb
+
+The revision's views (``make views VIEWS_DIR=build/views_eco VIEWS_DB=build/eco/flow/final/mvr.odb
+VIEWS_GDS=build/eco/flow/final/mvr.gds VIEWS_SPEF_DIR=build/eco/src/build/signoff/mvr_eco_part/parasitics``) were built
+from the same parasitics and pass their check::
+
+   check_views: pass mvr: 697 ports against mvr.lef and mvr_SS.lib, mvr_FF.lib, names, directions and signal pin sides on 6 outline edges; 343 obstructions against the outline; 11 view files
 
 Partial sign-off
 ----------------
@@ -106,7 +116,8 @@ What it decided
 - SE slew is worse on this reroute: 122 pins at FF, worst 406.0 ps (r17m: 44, worst 344.4 ps). The pending row
   carries the new figures. The revision's whole reroute is the cause; the remedies left are margin on the scan
   enable tree at the base's placement stage, or routing only the nets that the revision changes.
-- The whole sign-off run of signoff/mvr_eco.toml on r20m, its clock report and its views remain to be made.
+- The whole sign-off run of signoff/mvr_eco.toml on r20m remains to be made; until it is, drc, lvs, routing, IR, power,
+  gatesim and the port register skew of r20m are not measured.
 
 .. image:: img/r20m_final_layout.png
    :width: 600
