@@ -57,7 +57,8 @@ enable tree, whose nets come out longer on this route.
 Own checks
 ----------
 
-::
+The commands of ``make mask-own-checks`` (commit b7dfc9d), run by hand beside the partial sign-off, since the target's
+sub-make would not keep make's ``-o`` flags and would have rebuilt the base's database from its changed route script::
 
    check_eco: pass macros: 12 in the base, 0 changed
    check_eco: pass supply: M8/M9 shapes 5800 in the base, 5800 in the revision, 0 differ
