@@ -196,7 +196,7 @@ parasitics, and by its sign-off; W4 by the clock report on r20.
      - r17's rebuilt tree put 15 port registers up to 67.6 ps after the mean core_clk arrival at SS, against 62.5 ps, behind five LVT leaf buffers of one branch.
      - medium
      - After the route, the leaf buffer of each register more than 55 ps after the mean at SS goes to SLVT where no worst slack falls under its margin (flow/eco_vt.tcl, base only, commit fdace02).
-     - r19's sign-off: 59.1 ps at SS, no port register over (14 leaf buffers to SLVT). The masking revision keeps the base's tree frozen: r17's in r17m (68.2 ps), r20's in r20m, whose clocks check did not finish in its partial run.
+     - r19's sign-off: 59.1 ps at SS, no port register over (14 leaf buffers to SLVT). The masking revision keeps the base's tree frozen: r17's in r17m (68.2 ps), r20's in r20m, whose partial sign-off meets the limit (56.7 ps at SS).
    * - W3
      - Hold endpoints at FF after the ECO stage's whole reroute are left where a flop feeds a flop with no cell between, or through LVT cells only (the neighbour scan's list copies, lane 5's cost paths), which the swaps from SLVT to LVT cannot slow further. A trial with RVT cells, which the flow did not load, took 177 cells and left one such endpoint at -2.2 ps.
      - medium

@@ -87,7 +87,7 @@ from the same parasitics and pass their check::
 Partial sign-off
 ----------------
 
-The partial run's checks that finished before this stop (the run was stopped with clocks and goals unfinished)::
+The partial run took 63 minutes (3,779 s) and ended SIGNOFF FAIL with 5 checks passed::
 
    PASS  bench        16 of 16 items passed
    PASS  frozen       7 of 7 items passed
@@ -99,6 +99,12 @@ The partial run's checks that finished before this stop (the run was stopped wit
            (the same in shift mode, under the revision's pending row; capacitance passes at every corner)
    PASS  parasitics   3 of 3 items passed
    PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/core_clk: 0.056654 ns (at most 0.0625), 0 of 1867 port registers over
+           slew/func/TT: 52.948 ps (at most 60), 0 of 26974 pins over
+   FAIL  goals        cells_moved 8 (at most 300), bench_cycles_per_block 15 and bench_latency_cycles 28 with and
+                      without a mask pass; die_area_um2: "this run measured no figure die_area_um2", since the
+                      partial run left out the checks that measure the outline
 
 Worst slacks of core_clk in the run's reports (timing/func/*/setup.rpt and hold.rpt)::
 
@@ -111,14 +117,13 @@ What it decided
 
 - Hold is met in the revision at every corner in both modes (+0.9 ps at FF; r17m: -2.1 ps on 4 endpoints), so its
   pending row is removed.
-- The port register skew was not measured on r20m (its clocks check did not finish). The revision keeps r20's clock
-  tree unchanged ([frozen] clock_tree passes), which meets it in the base (59.1 ps at SS), so its pending row is
-  removed; the next whole sign-off run of the revision shows the figure.
+- The port register skew is met on r20m's frozen tree (56.7 ps at SS against 62.5 ps; r17m: 68.2 ps), so its
+  pending row is removed. Register clock slew is met (52.9 ps at TT).
 - SE slew is worse on this reroute: 122 pins at FF, worst 406.0 ps (r17m: 44, worst 344.4 ps). The pending row
   carries the new figures. The revision's whole reroute is the cause; the remedies left are margin on the scan
   enable tree at the base's placement stage, or routing only the nets that the revision changes.
 - The whole sign-off run of signoff/mvr_eco.toml on r20m remains to be made; until it is, drc, lvs, routing, IR, power,
-  gatesim and the port register skew of r20m are not measured.
+  gatesim, equiv and rtl of r20m are not measured, and goals fail in the partial run only on the outline's figure.
 
 .. image:: img/r20m_final_layout.png
    :width: 600
