@@ -6,8 +6,8 @@ the masking stage of commit daa79a0: flow/mask.tcl with the RVT Liberty of flow/
 (commit 7a20b65), then the base's flow/eco_route.tcl with RVT fillers (commit daa79a0) and flow/eco_timing.tcl with
 the hold swaps of commit c991c2f. Then its final views, its own checks, a partial sign-off from the patched copy
 (``make eco-src``, then ``signoff run signoff/mvr_eco.toml --only parasitics,slack,electrical,clocks,frozen,bench,goals
--j 8 --out build/signoff/mvr_eco_part`` in build/eco/src), beside a CI run of ``.ci/run`` on a clean clone for its
-first 7 minutes and the revision's own checks. The whole sign-off run of signoff/mvr_eco.toml was not made on r20m:
+-j 8 --out build/signoff/mvr_eco_part`` in build/eco/src), beside the revision's own checks, its clock report and
+views, and two CI runs of ``.ci/run`` on clean clones (its first 7 minutes, and 16 minutes later on). The whole sign-off run of signoff/mvr_eco.toml was not made on r20m:
 it takes about 95 minutes and did not fit before this stop.
 
 Why
