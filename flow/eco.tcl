@@ -36,6 +36,12 @@ foreach inst [$block getInsts] {
 # get a hold margin of their own after the hold repair (flow/eco_hold.tcl).
 remove_fillers
 source flow/eco_leaves.tcl
+# Scan enable leaves with more than se_split_pins SE pins are cut into strips on buffers of their own before the
+# whole reroute below (flow/se_split.tcl): on r20's route 17 SE pins were over the slew limit at FF, and the reroute
+# moves each leaf's worst pin by 36 ps (one standard deviation).
+source flow/se_split.tcl
+set split [se_split eco]
+puts "eco: [llength [dict get $split insts]] scan enable buffers added, leaves over $se_split_pins SE pins split"
 
 # The placement estimates are made for every net, and the extracted file is read again over them, so that the repair
 # estimates each net that it makes or changes: the file holds only the old wires, and in runs r10 to r13 the repair saw
@@ -47,6 +53,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner build/flow/eco/9_droute.spef
 }
 leaf_estimate
+foreach name [dict get $split nets] {
+    est::estimate_parasitic_net [sta::find_net $name]
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
@@ -98,6 +107,67 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
 puts "eco: $changed cells changed, $destroyed nets unrouted and routed again globally"
+
+# SCAN ENABLE AND SETUP ON THE NEW GUIDES
+# The scan enable tree's slew is read on the guides and logged, with 224 ps (70% of the limit) as its line: the
+# guides read the worst leaves up to 40% below their routed figure (flow/se_split.tcl).
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set se_worst 0.0
+set se_over 0
+set se_pins 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/SE]
+    if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: SE pin of [$inst getName] is not in the timing graph"
+    }
+    set slew [get_property $pin slew_max]
+    incr se_pins
+    set se_worst [expr {max($se_worst, $slew)}]
+    if {$slew > 224.0} {
+        incr se_over
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: scan enable on the guides: %d SE pins, worst %.1f ps, %d over 224 ps (70%% of the limit)" \
+          $se_pins $se_worst $se_over]
+
+# The repair above times the new and changed nets on placement estimates, which the route outgrows, and the whole
+# reroute moves the wires of paths that it did not touch: in the masking revision's run r21m one input path lost
+# 20.6 ps between its guides and its routed wires. So setup is repaired once more on the global route's parasitics,
+# with 30 ps of margin: that loss, and the 10 ps that the post-route Vt swaps aim for. Hold is left to the post-route
+# swaps, since the guides read FF hold about 8 ps below the routed wires (r21m: -4.8 ps against +3.4 ps). Cells that
+# this repair resizes or adds are legalised with every other cell locked, and their nets get an incremental global
+# route.
+puts "eco: [corner_summary 11_eco_guides_before_repair]"
+set on_guides {}
+foreach inst [$block getInsts] {
+    dict set on_guides [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 30 -repair_tns 100
+set locked {}
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $on_guides $name] && [dict get $on_guides $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr touched
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: $touched cells added or resized by the setup repair on the guides"
+puts "eco: [corner_summary 11_eco_guides]"
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl), from the guides in this database.
 write_db build/flow/11_eco_groute.odb

@@ -34,6 +34,7 @@ droute: $(FLOW_DIR)/9_droute.odb
 # again, and routes it in detail in a second session, as stages 8 and 9 do. It runs alone: with the sign-off beside
 # it the machine ran out of memory (run r07).
 $(FLOW_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/9_droute.odb flow/corners.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_leaves.tcl \
+                                             flow/se_split.tcl \
                                              flow/eco_hold.tcl \
                                              constraints/mvr.sdc)
 	$(call run_stage,11_eco_groute,flow/eco.tcl,OPENROAD_THREADS=$(ROUTE_CORES))
