@@ -151,12 +151,13 @@ set locked {}
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $on_guides $name] && [dict get $on_guides $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+    set same [expr {[dict exists $on_guides $name] &&
+                    [dict get $on_guides $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+    if {!$same} {
+        incr touched
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } else {
-        incr touched
     }
 }
 detailed_placement
