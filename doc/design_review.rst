@@ -135,7 +135,7 @@ The routed base revision of run r06 was reviewed for closure. Each finding below
      - Case analysis on scan_en hides its net from repair at global route, so its tree is first buffered by the ECO stage.
      - medium
      - Placement repair already ran with scan_en free. Global route now frees it too for the electrical repair, with 15% slew and capacitance margins.
-     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). r15: the ECO stage's repair estimates the wires of the buffers it adds; after the reroute 21 SE pins exceed the limit at FF (worst 328.4 ps, the record gate of CDF context 23), none at SS or TT. r16: the cause was in the stage's sessions, which read each extracted file into the slow corner only, so the FF corner timed on estimated wires (net6578 at 18.3 fF of wire against 26.4 fF in the file) and neither the repair nor the timing session saw the tree's FF slew; with the file read into both corners, r16's repair sized the tree on the FF wires and r16's sign-off finds no slew miss at any corner (electrical: 13 of 13 items). Closed in the base revision at r16; the masking revision's reroute leaves 20 SE pins over at FF (run r16m, see its pending row). r17 (the base rebuilt from the grid stage): on its stage 9 wires 53 of the tree's 401 nets had an SE pin over 250 ps and five over 320 ps, and the ECO stage's repair left them as they were, since it rebuilds a net on its own Steiner estimate of the wire; r17's sign-off finds 8 SE pins over at SS, 12 at TT and 17 at FF (worst 348.1 ps). r18 split the 19 slowest nets before the repair, and 39 pins on other nets of the tree went over after its reroute (runs/r18_eco_scan_enable_split.rst). Open again in the base revision (pending row): the tree needs its margin where the placement stage builds it.
+     - r12: scan_en is repaired at global route and in the ECO stage (20% margin); after the reroute 30 SE pins (snapshot RAM 1's read registers) exceed the slew limit at FF and none at SS or TT (r10: 39 at SS, 89 at FF; r06: 760 at SS). r15: the ECO stage's repair estimates the wires of the buffers it adds; after the reroute 21 SE pins exceed the limit at FF (worst 328.4 ps, the record gate of CDF context 23), none at SS or TT. r16: the cause was in the stage's sessions, which read each extracted file into the slow corner only, so the FF corner timed on estimated wires (net6578 at 18.3 fF of wire against 26.4 fF in the file) and neither the repair nor the timing session saw the tree's FF slew; with the file read into both corners, r16's repair sized the tree on the FF wires and r16's sign-off finds no slew miss at any corner (electrical: 13 of 13 items). Closed in the base revision at r16; the masking revision's reroute leaves 20 SE pins over at FF (run r16m, see its pending row). r17 (the base rebuilt from the grid stage): on its stage 9 wires 53 of the tree's 401 nets had an SE pin over 250 ps and five over 320 ps, and the ECO stage's repair left them as they were, since it rebuilds a net on its own Steiner estimate of the wire; r17's sign-off finds 8 SE pins over at SS, 12 at TT and 17 at FF (worst 348.1 ps). r18 split the 19 slowest nets before the repair, and 39 pins on other nets of the tree went over after its reroute (runs/r18_eco_scan_enable_split.rst). r21: the ECO stage cuts every leaf of more than 40 SE pins into strips on buffers of their own ahead of its whole reroute (flow/se_split.tcl, 441 buffers), and r21's sign-off finds no slew miss at any corner in either mode (worst SE pin 291.4 ps at FF). Closed in the base revision at r21.
    * - C4
      - Slew and capacitance misses on the long CDF nets are left to the ECO stage.
      - medium
@@ -212,9 +212,9 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
      - A stage that routes the whole block again moves each scan enable leaf's worst SE slew by 36 ps (one standard deviation, up to 148 ps): between r20's route and r20m's reroute the pins over the limit at FF went from 17 to 122, on leaves of 50 to 90 SE pins on one BUFx24, and the global route read the worst of them up to 40% low.
      - medium
      - Ahead of the masking stage's whole reroute, every leaf of more than 40 SE pins is cut into strips along the longer side of its pins' box, each on a buffer of the driver's master fed from the driver's input (flow/se_split.tcl, commit 4ccff93; 441 buffers).
-     - r22m's sign-off: no slew or capacitance miss at any corner in either mode (worst 273.8 ps at FF; r20m: 122 SE pins over at FF). The base's ECO stage does not take the split yet; the base r20 keeps 17 SE pins over at FF (signoff/pending).
+     - r22m's sign-off: no slew or capacitance miss at any corner in either mode (worst 273.8 ps at FF; r20m: 122 SE pins over at FF). The base's ECO stage takes the same split from r21 (commit 76fc3f1), whose sign-off finds no slew miss at any corner (r20: 17 SE pins over at FF).
    * - W6
      - The masking stage's repair times the patch's nets on placement estimates, which the route outgrows: in r21m the input path from sym_data[12] through the patched CDF cone lost 20.6 ps from its figure on the guides and missed setup by 16.1 ps at SS (r20m: +7.4 ps).
      - medium
      - After the whole reroute's global route, setup is repaired once more on the guides' parasitics with 30 ps of margin, then legalised with the other cells locked and routed incrementally (flow/mask.tcl, commit 566380d).
-     - r22m's sign-off: setup met at every corner in both modes, +13.5 ps at SS; 10 existing instances moved in all (limit 300).
+     - r22m's sign-off: setup met at every corner in both modes, +13.5 ps at SS; 10 existing instances moved in all (limit 300). The base's ECO stage takes the same repair from r21: one cell resized, setup +6.4 ps at SS at its sign-off.

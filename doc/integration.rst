@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r20, the base revision's latest routed database and its whole sign-off run, unless another run is named; r20 has r17's layout and route with the ECO stage's Vt swaps run again (r19, then r20 with the hold swaps going on to RVT). The masking revision's layout is run r22m, built on r20's database, with its whole sign-off run. The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r21, the base revision's latest routed database and its whole sign-off run, unless another run is named; r21 has r17's layout with the ECO stage run again, its scan enable leaves split ahead of its whole reroute. The masking revision's layout is run r22m, built on r20's database (the base before r21), with its whole sign-off run. The block is not signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -77,8 +77,8 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - SS
      - FF
    * - final database (clock report on extracted parasitics)
-     - 439.3 to 576.1 ps, mean 504.1 ps (run r20, as r19; r17: 439.3 to 578.8 ps)
-     - 272.9 to 361.9 ps, mean 313.3 ps (run r20, as r19; r17: 272.9 to 365.5 ps)
+     - 444.6 to 576.5 ps, mean 506.7 ps (run r21; r20: 439.3 to 576.1 ps)
+     - 276.5 to 363.1 ps, mean 314.9 ps (run r21; r20: 272.9 to 361.9 ps)
    * - masking revision, final database (clock report on its sign-off's parasitics)
      - 448.0 to 574.6 ps, mean 504.2 ps (run r22m, on r20's frozen tree)
      - 278.3 to 360.8 ps, mean 313.2 ps (run r22m)
@@ -86,7 +86,7 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - 449.2 to 578.6 ps, mean 523.3 ps
      - 281.9 to 372.7 ps, mean 326.3 ps
 
-Run r17's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), ten leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net, and seven leaf buffers are SLVT after the route, six for setup or hold and one for the edge at its register clock pins. In run r19 fourteen more leaf buffers are SLVT, those of the registers whose arrival at SS was more than 55 ps after the mean, so that every register on a port path is within 62.5 ps of the mean (59.1 ps at SS, as in r20). Run r20's hold swaps change no clock cell. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+Run r17's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), ten leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net, and seven leaf buffers are SLVT after the route, six for setup or hold and one for the edge at its register clock pins. In run r19 fourteen more leaf buffers are SLVT, those of the registers whose arrival at SS was more than 55 ps after the mean, so that every register on a port path is within 62.5 ps of the mean (59.1 ps at SS, as in r20; 57.2 ps in r21, whose ECO stage takes twelve leaf buffers to SLVT for it). Run r20's hold swaps change no clock cell. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------
@@ -162,13 +162,13 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
    * - VDD
      - 24
      - 2% of the rail
-     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L (runs r17, r19 and r20; runs r13, r15 and r16 with the sparser macro grid: 2.12%, over the limit)
+     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L (runs r17, r19, r20 and r21; runs r13, r15 and r16 with the sparser macro grid: 2.12%, over the limit)
    * - VSS
      - 24
      - 2% of the rail
-     - 1.58% (11.1 mV) (runs r17, r19 and r20; r16: 1.93%)
+     - 1.58% (11.1 mV) (runs r17, r19, r20 and r21; r16: 1.93%)
 
-The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW on run r20's final database (r17: the same; r16: 108.4 mW, 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each), so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
+The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW on run r21's final database (r17 and r20: the same; r16: 108.4 mW, 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each), so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
 Reference mask (masking revision)
 ---------------------------------
@@ -205,8 +205,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r20) setup and hold are met at every corner in both modes (+8.1 ps setup at SS, +4.0 ps hold at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 51.8 ps), the port registers are within 62.5 ps of the mean clock arrival (59.1 ps at SS), capacitance is met, and drc, lvs and routing pass; but 17 SE pins of the scan enable tree exceed the slew limit at FF (8 at SS, worst 348.1 ps), and the rtl check fails on register names. The masking revision (run r22m, on r20, whole sign-off run) meets setup and hold at every corner in both modes (+13.5 ps setup at SS, +0.3 ps hold at FF), the slew and capacitance limits at every corner (its scan enable leaves split ahead of its reroute), the register clock slew and the port register skew (61.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending lists of the sign-off hold each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r22m, on r20, whole sign-off run) meets setup and hold at every corner in both modes (+13.5 ps setup at SS, +0.3 ps hold at FF), the slew and capacitance limits at every corner (its scan enable leaves split ahead of its reroute), the register clock slew and the port register skew (61.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r20's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r22m's final database and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r22m_masking_guides_repair.rst), and their check passed.
+- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r22m's final database and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r22m_masking_guides_repair.rst), and their check passed.
 - The masking revision's layout r22m starts from run r20's database. Its ECO stage added 1,200 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis; 441 of the cells are buffers of the split scan enable leaves, 358 hold buffers and 215 slew buffers of the stage's repair) and removed 100, and moved 10 existing instances (run r22m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -286,3 +286,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 178,587 cells (own check)
      - 26,006 (sign-off)
+   * - r21 (base: the ECO stage again on r17's route, with every scan enable leaf over 40 SE pins split ahead of the whole reroute and setup repaired on the guides; whole sign-off)
+     - 4d2cbfe RTL, 76fc3f1 flow
+     - whole sign-off SIGNOFF OPEN, 27 checks pass (slack, electrical, clocks, drc, lvs, routing, ir, power, goals among them); open: rtl
+     - +6.4 (sign-off)
+     - 0
+     - +1.2 at FF, +14.7 at TT, +16.6 at SS (sign-off)
+     - 0 (stage 11)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 177,893 logic cells routed (161 in RVT)
+     - 25,933 (sign-off)
