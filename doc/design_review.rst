@@ -177,7 +177,7 @@ Weaknesses found in the closure runs
 
 W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
 parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by probes of r20m's and r21m's databases
-(runs/r21m_masking_se_split.rst).
+(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,8 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
      - medium
      - After the whole reroute's global route, setup is repaired once more on the guides' parasitics with 30 ps of margin, then legalised with the other cells locked and routed incrementally (flow/mask.tcl, commit 566380d).
      - r22m's sign-off: setup met at every corner in both modes, +13.5 ps at SS; 10 existing instances moved in all (limit 300). The base's ECO stage takes the same repair from r21: one cell resized, setup +6.4 ps at SS at its sign-off.
+   * - W7
+     - The masking revision's whole reroute also moves the slew of logic nets outside the patch: on r21, net u_nbr_scan/_11590_ (an SLVT BUFx2 to 10 loads) went from 228.0 ps at its far pins on the base's route to 324.9 ps at SS (r23m), while its guides read 252 ps, and the timing session cannot speed an SLVT driver.
+     - medium
+     - None run yet. The remedies are the plan's route of only the nets that the revision touches (runs r07 to r10 failed at it) or a post-route buffer with an incremental detailed route.
+     - r23m's sign-off: 3 pins over at SS in both modes, none at TT or FF (signoff/pending).

@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r21, the base revision's latest routed database and its whole sign-off run, unless another run is named; r21 has r17's layout with the ECO stage run again, its scan enable leaves split ahead of its whole reroute. The masking revision's layout is run r22m, built on r20's database (the base before r21), with its whole sign-off run. The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r21, the base revision's latest routed database and its whole sign-off run, unless another run is named; r21 has r17's layout with the ECO stage run again, its scan enable leaves split ahead of its whole reroute. The masking revision's layout is run r23m, built on r21's database, with its whole sign-off run; its clock and view figures below are still those of run r22m, built on r20's database (the base before r21). The block is not signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -205,8 +205,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r22m, on r20, whole sign-off run) meets setup and hold at every corner in both modes (+13.5 ps setup at SS, +0.3 ps hold at FF), the slew and capacitance limits at every corner (its scan enable leaves split ahead of its reroute), the register clock slew and the port register skew (61.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending lists of the sign-off hold each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r23m, on r21, whole sign-off run) meets setup and hold at every corner in both modes (+9.9 ps setup at SS, +1.7 ps hold at FF), the capacitance limits, the register clock slew and the port register skew (57.7 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; three pins of one u_nbr_scan net outside the patch exceed the slew limit at SS (324.9 ps), lengthened by its whole reroute, and the rtl check fails on register names. The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r22m's final database and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r22m_masking_guides_repair.rst), and their check passed.
-- The masking revision's layout r22m starts from run r20's database. Its ECO stage added 1,200 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis; 441 of the cells are buffers of the split scan enable leaves, 358 hold buffers and 215 slew buffers of the stage's repair) and removed 100, and moved 10 existing instances (run r22m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.
+- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r22m's final database (not yet rebuilt from r23m) and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r22m_masking_guides_repair.rst), and their check passed.
+- The masking revision's layout r23m starts from run r21's database. Its ECO stage added 535 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and moved 8 existing instances (run r23m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -1,5 +1,5 @@
 r21: the base's ECO stage with the scan enable leaves split and setup repaired on the guides
-===========================================================================================
+============================================================================================
 
 Run r21 ran the base revision's ECO stage again on r17's stage 9 database, the base's detailed route since r17 (RTL of commit 4d2cbfe), with
 flow/eco.tcl of commit 76fc3f1: every scan enable leaf of more than 40 SE pins split into strips on buffers of their

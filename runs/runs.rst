@@ -296,3 +296,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 177,893 logic cells routed (161 in RVT)
      - 25,933 (sign-off)
+   * - r23m (masking revision on r21, the masking stage of r22m; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 566380d masking stage, 76fc3f1 base
+     - own checks pass (8 moved, 535 cells and 13 flops added, 100 removed); whole sign-off SIGNOFF OPEN, 26 checks pass; open: rtl and electrical (3 pins of one untouched u_nbr_scan net over the slew limit at SS, 324.9 ps), both pending
+     - +9.9 (sign-off)
+     - 0
+     - +1.7 at FF, +13.8 at TT, +22.5 at SS (sign-off)
+     - 0 (stage 11)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 178,341 cells (sign-off)
+     - 25,987 (sign-off)
