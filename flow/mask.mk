@@ -81,16 +81,28 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.t
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log
 
+# Drivers of nets over the slew or capacitance limit on the routed wires are resized, and their nets alone are
+# routed again (flow/eco_fix.tcl). With none, the stage writes its input unchanged.
+$(MASK_DIR)/11_eco_fix.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/wire_patches.tcl \
+                                         flow/pin_access.tcl flow/eco_fix.tcl constraints/mvr.sdc)
+	@echo "flow: mask 11_eco_fix"
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_OUT=$(MASK_DIR)/11_eco_fix.odb \
+	    ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco_fix %e s" -o $(MASK_DIR)/logs/11_eco_fix.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_fix.tcl > $(MASK_DIR)/logs/11_eco_fix.log 2>&1 \
+	    || (tail -40 $(MASK_DIR)/logs/11_eco_fix.log; exit 1)
+	@cat $(MASK_DIR)/logs/11_eco_fix.time
+	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_fix.log
+
 .PHONY: mask-eco
-mask-eco: $(MASK_DIR)/11_eco.odb
+mask-eco: $(MASK_DIR)/11_eco_fix.odb
 
 # FINAL VIEWS AND GDS
 MASK_FINAL := $(MASK_DIR)/final
 
-$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
+$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco_fix.odb flow/corners.tcl flow/final.tcl)
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask final"
-	@FINAL_INPUT=$(MASK_DIR)/11_eco.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
+	@FINAL_INPUT=$(MASK_DIR)/11_eco_fix.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
 	    -o $(MASK_DIR)/logs/10_final.time $(OPENROAD) flow/final.tcl > $(MASK_DIR)/logs/10_final.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/10_final.log; exit 1)
 	@cat $(MASK_DIR)/logs/10_final.time
