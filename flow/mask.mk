@@ -81,17 +81,44 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.t
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log
 
-# Drivers of nets over the slew or capacitance limit on the routed wires are resized, and their nets alone are
-# routed again (flow/eco_fix.tcl). With none, the stage writes its input unchanged.
-$(MASK_DIR)/11_eco_fix.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/wire_patches.tcl \
-                                         flow/pin_access.tcl flow/eco_fix.tcl constraints/mvr.sdc)
+# POST-ROUTE ELECTRICAL FIX
+# Drivers of nets over 95% of the slew limit, or over the capacitance limit, on the routed wires are resized, and the
+# block is routed again, globally (flow/eco_fix.tcl), in detail (flow/eco_route.tcl) and timed with the Vt swaps
+# (flow/eco_timing.tcl), in a folder of its own. With nothing to fix, each of the three stages takes its input.
+MASK_FIX := $(MASK_DIR)/fix
+mask_nothing_to_fix = grep -q '^mask 11_eco_fix: nothing to fix' $(MASK_FIX)/logs/11_eco_fix_groute.log
+
+$(MASK_FIX)/11_eco_fix_groute.odb: $(call stamp,$(MASK_DIR)/11_eco.odb $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl \
+                                               flow/rvt.tcl flow/wire_patches.tcl flow/eco_fix.tcl constraints/mvr.sdc)
+	@mkdir -p $(MASK_FIX)/logs $(MASK_FIX)/reports
+	@echo "flow: mask 11_eco_fix_groute"
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_SPEF=$(MASK_DIR)/eco/11_eco.spef \
+	    ECO_OUT=$@ ECO_DIR=$(MASK_FIX) /usr/bin/time -f "11_eco_fix_groute %e s" \
+	    -o $(MASK_FIX)/logs/11_eco_fix_groute.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_fix.tcl > $(MASK_FIX)/logs/11_eco_fix_groute.log 2>&1 \
+	    || (tail -40 $(MASK_FIX)/logs/11_eco_fix_groute.log; exit 1)
+	@cat $(MASK_FIX)/logs/11_eco_fix_groute.time
+	@grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix_groute.log
+
+$(MASK_FIX)/11_eco_fix_route.odb: $(call stamp,$(MASK_FIX)/11_eco_fix_groute.odb flow/corners.tcl flow/eco_route.tcl \
+                                              flow/pin_access.tcl constraints/mvr.sdc)
+	@echo "flow: mask 11_eco_fix_route"
+	@if $(mask_nothing_to_fix); then cp $(MASK_FIX)/11_eco_fix_groute.odb $@; echo "mask 11_eco_fix_route: nothing to fix, input taken"; else \
+	    OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_FIX)/11_eco_fix_groute.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
+	    /usr/bin/time -f "11_eco_fix_route %e s" -o $(MASK_FIX)/logs/11_eco_fix_route.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_FIX)/logs/11_eco_fix_route.log 2>&1 \
+	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix_route.log; exit 1; }; \
+	    cat $(MASK_FIX)/logs/11_eco_fix_route.time; grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix_route.log; fi
+
+$(MASK_DIR)/11_eco_fix.odb: $(call stamp,$(MASK_FIX)/11_eco_fix_route.odb flow/corners.tcl flow/rvt.tcl \
+                                         flow/eco_timing.tcl flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco_fix"
-	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_OUT=$(MASK_DIR)/11_eco_fix.odb \
-	    ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco_fix %e s" -o $(MASK_DIR)/logs/11_eco_fix.time \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_fix.tcl > $(MASK_DIR)/logs/11_eco_fix.log 2>&1 \
-	    || (tail -40 $(MASK_DIR)/logs/11_eco_fix.log; exit 1)
-	@cat $(MASK_DIR)/logs/11_eco_fix.time
-	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_fix.log
+	@if $(mask_nothing_to_fix); then cp $(MASK_FIX)/11_eco_fix_route.odb $@; echo "mask 11_eco_fix: nothing to fix, input taken"; else \
+	    ECO_TAG=mask ECO_IN=$(MASK_FIX)/11_eco_fix_route.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
+	    /usr/bin/time -f "11_eco_fix %e s" -o $(MASK_FIX)/logs/11_eco_fix.time \
+	    openroad -no_init -exit -threads 8 flow/eco_timing.tcl > $(MASK_FIX)/logs/11_eco_fix.log 2>&1 \
+	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix.log; exit 1; }; \
+	    cat $(MASK_FIX)/logs/11_eco_fix.time; grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix.log; fi
 
 .PHONY: mask-eco
 mask-eco: $(MASK_DIR)/11_eco_fix.odb
