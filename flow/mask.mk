@@ -88,8 +88,10 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.t
 MASK_FIX := $(MASK_DIR)/fix
 mask_nothing_to_fix = grep -q '^mask 11_eco_fix: nothing to fix' $(MASK_FIX)/logs/11_eco_fix_groute.log
 
-$(MASK_FIX)/11_eco_fix_groute.odb: $(call stamp,$(MASK_DIR)/11_eco.odb $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl \
-                                               flow/rvt.tcl flow/wire_patches.tcl flow/eco_fix.tcl constraints/mvr.sdc)
+# The SPEF file that the stage reads comes with 11_eco.odb's input and is not stamped: named as a prerequisite, it
+# was taken for an intermediate file and deleted after the run.
+$(MASK_FIX)/11_eco_fix_groute.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl \
+                                               flow/wire_patches.tcl flow/eco_fix.tcl constraints/mvr.sdc)
 	@mkdir -p $(MASK_FIX)/logs $(MASK_FIX)/reports
 	@echo "flow: mask 11_eco_fix_groute"
 	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_SPEF=$(MASK_DIR)/eco/11_eco.spef \
