@@ -177,7 +177,7 @@ Weaknesses found in the closure runs
 
 W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
 parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by probes of r20m's and r21m's databases
-(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases.
+(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst).
 
 .. list-table::
    :header-rows: 1
@@ -221,5 +221,5 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
    * - W7
      - The masking revision's whole reroute also moves the slew of logic nets outside the patch: on r21, net u_nbr_scan/_11590_ (an SLVT BUFx2 to 10 loads) went from 228.0 ps at its far pins on the base's route to 324.9 ps at SS (r23m), while its guides read 252 ps, and the timing session cannot speed an SLVT driver.
      - medium
-     - None run yet. The remedies are the plan's route of only the nets that the revision touches (runs r07 to r10 failed at it) or a post-route buffer with an incremental detailed route.
-     - r23m's sign-off: 3 pins over at SS in both modes, none at TT or FF (signoff/pending).
+     - A post-route stage of the revision (flow/eco_fix.tcl, commit 2e18314) resizes the driver of each net with a pin over 95% of the slew limit on the routed wires, to bring it within 85% of the limit on the same wire (u_nbr_scan/_27394_ to BUFx4, 0.815), and routes the whole block again. A route of only the resized cell's nets, as the plan asks, was tried first on r23m's database (commit 3e5a512) and failed: DRT-1231 on untouched pins, then 494 markers against the kept wires after 64 iterations.
+     - r24m's sign-off: no slew or capacitance miss at any corner in either mode (worst slew 301.7 ps at SS; r23m: 3 pins over at SS, 324.9 ps). The plan's route of only the touched nets stays undone: the revision routes the whole block again, twice.

@@ -80,8 +80,8 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
      - 444.6 to 576.5 ps, mean 506.7 ps (run r21; r20: 439.3 to 576.1 ps)
      - 276.5 to 363.1 ps, mean 314.9 ps (run r21; r20: 272.9 to 361.9 ps)
    * - masking revision, final database (clock report on its sign-off's parasitics)
-     - 448.0 to 574.6 ps, mean 504.2 ps (run r22m, on r20's frozen tree)
-     - 278.3 to 360.8 ps, mean 313.2 ps (run r22m)
+     - 447.5 to 577.1 ps, mean 503.5 ps (run r24m, on r21's frozen tree)
+     - 277.4 to 363.8 ps, mean 312.6 ps (run r24m)
    * - clock tree stage, placement estimate (run r17)
      - 449.2 to 578.6 ps, mean 523.3 ps
      - 281.9 to 372.7 ps, mean 326.3 ps
@@ -205,8 +205,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r23m, on r21, whole sign-off run) meets setup and hold at every corner in both modes (+9.9 ps setup at SS, +1.7 ps hold at FF), the capacitance limits, the register clock slew and the port register skew (57.7 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; three pins of one u_nbr_scan net outside the patch exceed the slew limit at SS (324.9 ps), lengthened by its whole reroute, and the rtl check fails on register names. The pending lists of the sign-off hold each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r24m, on r21, whole sign-off run) meets setup and hold at every corner in both modes (+4.1 ps setup at SS, +1.3 ps hold at FF), the slew and capacitance limits at every corner (r23m, before its post-route fix: three pins of one u_nbr_scan net at 324.9 ps at SS), the register clock slew and the port register skew (60.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r22m's final database (not yet rebuilt from r23m) and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r22m_masking_guides_repair.rst), and their check passed.
-- The masking revision's layout r23m starts from run r21's database. Its ECO stage added 535 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and moved 8 existing instances (run r23m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.
+- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r24m's final database and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r24m_masking_slew_fix.rst), and their check passed.
+- The masking revision's layout r24m starts from run r21's database. Its ECO stage added 535 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, its post-route fix resized one driver, and 9 existing instances moved (run r24m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.

@@ -306,3 +306,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 178,341 cells (sign-off)
      - 25,987 (sign-off)
+   * - r24m (masking revision r23m with the post-route electrical fix and a second whole route; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 566380d masking stage, 2e18314 fix, 76fc3f1 base
+     - own checks and clock report pass (9 moved, 535 cells and 13 flops added, 100 removed); views rebuilt; whole sign-off SIGNOFF OPEN, 27 checks pass (electrical among them); open: rtl, pending. The route of only the touched nets, tried first on r23m's database, stopped on DRT-1231 and kept 494 markers
+     - +4.1 (sign-off)
+     - 0
+     - +1.3 at FF, +12.5 at TT, +20.0 at SS (sign-off)
+     - 0 (fix stage)
+     - 0 router markers, no unrouted net; sign-off drc and lvs pass
+     - 178,341 cells (sign-off)
+     - 25,987 (sign-off)
