@@ -75,6 +75,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
     make mask-eco      # the masking revision's synthesis, netlist patch and ECO stage on the routed base
     make views         # hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check
 
-`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. In its parts (runs r17 and r17m) the base takes about three and a half hours on this machine: synthesis 5 minutes (r08), placement 5, clock tree 11, global route 12, detailed route 35, the ECO stage 54 in r17 (12 for the repair and global route, 38 for the detailed route, 4 for timing and Vt swaps; the timing session took 12 in r20 with the hold swaps on to RVT; in r21, with the leaf split and the setup repair on the guides, 14, 36 and 9), the final views 3 and the sign-off run 93 to 106 minutes at -j 8 (106 in r21), with the own checks beside it. The masking revision adds its synthesis (5 minutes), its ECO stage (13, 38 and 4 minutes in r22m) and its own sign-off run (89 minutes in r22m), with its own checks beside it from commit b7dfc9d, about two and a half hours, so `make signoff` takes about six hours in all. build/ may be a link to a folder elsewhere; it is not part of the repository.
+`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. In its parts (runs r17 and r17m) the base takes about three and a half hours on this machine: synthesis 5 minutes (r08), placement 5, clock tree 11, global route 12, detailed route 35, the ECO stage 54 in r17 (12 for the repair and global route, 38 for the detailed route, 4 for timing and Vt swaps; the timing session took 12 in r20 with the hold swaps on to RVT; in r21, with the leaf split and the setup repair on the guides, 14, 36 and 9), the final views 3 and the sign-off run 93 to 106 minutes at -j 8 (106 in r21), with the own checks beside it. The masking revision adds its synthesis (5 minutes), its ECO stage (14, 42 and 6 minutes in r23m), its post-route fix when a net is near the slew limit (8 minutes for the resize and global route, 49 for the detailed route, 8 for timing in r24m) and its own sign-off run (89 to 117 minutes; 117 in r24m, partly beside a CI run), with its own checks beside it, about four hours, so `make signoff` takes about seven and a half hours in all, a sum of parts rather than a measurement. build/ may be a link to a folder elsewhere; it is not part of the repository.
 
 The own checks of `make signoff` cover what the sign-off command does not measure: the floorplan and scan targets again on the routed database (`check-final`), insertion delay, skew and the macro clock leads (`clock-report`), a four-state reset simulation in Icarus (`reset-check`) and a scan shift through every chain (`scan-shift`). The SDC sets no clock slew limit, so no clock slew script is needed. flow/eco.tcl repairs timing and slew on the routed database between detailed routing and the final views, with the extracted parasitics of the old wires, read into both corners, and placement estimates for every net that it makes or changes; it splits the clock leaves whose register clock pins see too slow an edge (flow/eco_leaves.tcl), gives the scan and input port endpoints a hold margin of their own (flow/eco_hold.tcl), adds useful skew where the clock tree's imbalance costs a register-to-register path its slack (flow/eco_skew.tcl), splits every scan enable leaf of more than 40 SE pins into strips on buffers of their own (flow/se_split.tcl), routes the whole block again globally and repairs setup once more on the guides' parasitics (11_eco_groute.odb); flow/eco_route.tcl routes it in detail in a session of its own, fails if a net is left without wires, writes the routed database (11_eco_route.odb) and only then extracts its parasitics into a SPEF file, since the extraction rewrites every wire in memory and drops the router's patches. flow/eco_timing.tcl reads the routed database and that SPEF file, swaps Vt on the failing setup paths, on the failing hold paths (one threshold slower a round, on to RVT, which only these swaps use, flow/rvt.tcl, and on a path with no cell left its launch flop) and on the drivers of pins within 5% of the slew limit (flow/eco_vt.tcl), which changes no wire, and writes 11_eco.odb; it fails if the router's patches are missing or change. The masking stage does the same leaf split and setup repair on the guides around its own whole reroute, and uses the same two scripts after it. The masking revision's targets are in flow/mask.mk (`make mask-synth mask-patch mask-eco mask-final`) and flow/mask_checks.mk (`make eco-check`, the frozen macros, M8/M9 mesh, chains and moved cells against the base). runs/signoff.csv is written by `signoff run --record`, and runs/signoff_eco.csv is the masking revision's record, written by the same command in the patched copy (build/eco/src/runs/signoff.csv) and copied. signoff/mvr.power.toml is generated by `make power-sources` (scripts/gen_power_sources.tcl) from the power grid.
