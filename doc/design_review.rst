@@ -16,7 +16,7 @@ The plan was reviewed against the requirements. Each finding is a concrete case 
      - On the first estimates the sizing rule picks six lanes, and the latency sum then came to 33 cycles, over the 32 allowed.
      - high
      - The stack of the first reference is readable five cycles after the last neighbour beat, which gives 21 cycles at eight lanes and 28 at six. The throughput goal follows the chosen lane count.
-     - bench run workload (latency_cycles, cycles_per_block) and the latency assertion on every block of every run
+     - bench run workload (latency_cycles, cycles_per_block) and the latency assertion on every block that meets the conditions of Interface of mvr, Schedule, in every run
    * - R2
      - Taking the lowest lane cost before the position costs returns 12.5 bits where 10.4 is right (NEW at 10.0 on position 0 and 9.5 on position 2, DRL costs 0.4 and 3.0), and a position that AV1 cannot signal could win.
      - high

@@ -93,7 +93,7 @@ Resets
 
 core_rst_n and hresetn are active low and asserted asynchronously. Each is synchronised inside the block to both clocks, and every flop is reset synchronously, so both clocks must run during reset. Each reset must be held for at least 20 ns (16 core_clk and 8 hclk cycles), alone or together. While the core domain is in reset, every ready output and res_valid are low and no beat moves. The AHB slave answers ERROR to any access while either reset is active, including an address phase that another slave's hready accepts, so a master never sees a lost write answered OKAY.
 
-A core reset alone clears the core registers (CTRL, STATUS, the counters and REF_MASK) and restores every CDF context to uniform. The snapshot RAM contents are kept. An AHB reset alone clears only the bridge, and the core registers keep their values. The exact cycles are given in Interface of mvr, Resets.
+A core reset alone clears the core registers (CTRL, STATUS, the counters, WIN_CTRL, WIN_DATA and REF_MASK) and restores every CDF context to uniform. The snapshot RAM contents are kept. An AHB reset alone clears only the bridge, and the core registers keep their values. The exact cycles are given in Interface of mvr, Resets.
 
 Interfaces and port budgets
 ---------------------------

@@ -118,7 +118,7 @@ A block's neighbour info is a run of beats with the same tag, the last one flagg
    * - 9
      - position B present
    * - 15:10
-     - reserved
+     - reserved, ignored
    * - 71:16
      - position A
    * - 127:72
@@ -146,7 +146,7 @@ Position record (56 bits, offsets within the record):
    * - 14
      - adjacent: the neighbour is the block directly above or directly left, which sets the reference contexts
    * - 23:15
-     - reserved
+     - reserved, ignored
    * - 55:24
      - vector of ref0
 
@@ -168,6 +168,8 @@ Symbol record (sym_data)
      - symbol: coded value (0 to n-1 for a context of n symbols)
    * - 5:2
      - save, restore: snapshot number (0 to 15)
+   * - 12:6
+     - save, restore: ignored
    * - 63:13
      - reserved, ignored
 
@@ -197,7 +199,7 @@ Each block gives two beats, in block order. A reference field is 24 bits: rate i
      - best reference (7 when none is codable)
      - 0
    * - 31:13
-     - best rate
+     - best rate (2^19 - 1 when none is codable)
      - 0
    * - 55:32
      - reference 0
@@ -371,7 +373,7 @@ CDF adaptation and costs
      - single_ref pj, j = 1 to 6, context c = 0 to 2
      - 2
 
-Each context holds AV1's inverse CDF: values icdf[0..n-2] (icdf[i] = 32768 x P(X > i)) and a count. A symbol s updates it as AV1's update_cdf does, with rate = 3 + (count > 15) + (count > 31) + min(floor(log2(n)), 2), that is 4, 5 or 6 for a binary context and 5, 6 or 7 for four or eleven symbols: for each i, with target 0 if i >= s and 32768 otherwise, icdf[i] moves by (distance to the target) >> rate towards it (``icdf[i] -= (icdf[i] - t) >> rate`` when t < icdf[i], else ``icdf[i] += (t - icdf[i]) >> rate``), and count grows by 1 up to 32.
+Each context holds AV1's inverse CDF: values icdf[0..n-2] (icdf[i] = 32768 x P(X > i)) and a count. A symbol s updates it as AV1's update_cdf does, with rate = 3 + (count > 15) + (count > 31) + min(floor(log2(n)), 2), that is 4, 5 or 6 for a binary context and 5, 6 or 7 for four or eleven symbols: for each i, with target 0 if i >= s and 32768 otherwise, icdf[i] moves by (distance to the target) >> rate towards it (``icdf[i] -= (icdf[i] - t) >> rate`` when t < icdf[i], else ``icdf[i] += (t - icdf[i]) >> rate``), and count grows by 1 up to 32 (a larger count is kept).
 
 The cost of symbol s is AV1's av1_cost_symbol of p = icdf[s-1] - icdf[s] (icdf[-1] = 32768, icdf[n-1] = 0), clamped to 1 to 32767: with shift = 14 - floor(log2(p)) and q = min(255, ((p << shift) x 256 + 16384) >> 15), the cost is prob_cost(q) + 512 x shift, where prob_cost(q) = round(512 x -log2(q / 256)). Costs are 13 bits.
 
@@ -382,7 +384,7 @@ Timing of table state
 
 A symbol accepted in cycle t changes the costs used for every reference whose stack is read in cycle t + 5 or later, and for none read earlier. All costs of one reference come from one table state. The stack of a block's reference r is read in cycle w + r at eight lanes, where w is the block's window start (six lanes below).
 
-At six lanes a reference is read in two cycles, so its two reads must see the same table state. The block keeps a cycle phase that is 0 in the first cycle after the core domain's reset ends (the first cycle in which a ready output may be high again) and alternates. First reads fall only in cycles of phase 0 and second reads in phase 1, and sym_ready is high only in cycles of phase 1, so that costs change only between references. The t + 5 rule then holds for both reads of a reference, read in cycles r and r + 1 with r of phase 0. A six-lane window is 15 cycles of 14 reads and one idle cycle. The idle cycle is the window's last when the window starts in phase 0, and its first when it starts in phase 1, so reference r is read in w + 2r and w + 2r + 1 or in w + 2r + 1 and w + 2r + 2.
+At six lanes a reference is read in two cycles, so its two reads must see the same table state. The block keeps a cycle phase that alternates and is 0 in the cycle that starts at the fourth core_clk edge after core_rst_n rises, the first cycle in which ms_ready and nb_ready are high. First reads fall only in cycles of phase 0 and second reads in phase 1, and sym_ready is high only in cycles of phase 1, so that costs change only between references. The t + 5 rule then holds for both reads of a reference, read in cycles r and r + 1 with r of phase 0. A six-lane window is 15 cycles of 14 reads and one idle cycle. The idle cycle is the window's last when the window starts in phase 0, and its first when it starts in phase 1, so reference r is read in w + 2r and w + 2r + 1 or in w + 2r + 1 and w + 2r + 2.
 
 Schedule
 ~~~~~~~~
@@ -391,14 +393,14 @@ The descriptor queue holds two descriptors. A block's window starts in the first
 
 The descriptor at the head of the queue is matched with the oldest built stack. When their tags differ the block is priced all the same, its result carries the descriptor's tag with the tag-mismatch bit set, and the sticky status bit is set.
 
-With res_ready high, a block whose last neighbour beat moved no later than its descriptor, and whose descriptor came no sooner than one window after the previous one, gives its last result beat within 32 cycles of the descriptor. The result FIFO holds four blocks behind the output register.
+With res_ready high from its descriptor on, a block gives its last result beat within 32 cycles of its descriptor when its last neighbour beat moved no later than its descriptor and the previous block either had given its last result beat by then or met these conditions too with its descriptor at least one window earlier. The result FIFO holds four blocks behind the output register.
 
 nb_ready is low while both scan buffers hold complete lists that the stack builder has not yet taken, which happens when all eight stack slots hold unpriced stacks or a list waits for the one before it. ms_ready is low while the descriptor queue is full or a restore is pending. sym_ready is low during a save, a restore, a window access that holds the snapshot macros, while a restore waits for pricing to drain, and at six lanes in every cycle of phase 0.
 
 Snapshots
 ~~~~~~~~~
 
-A save accepted in cycle t copies the working set as it stands after every symbol accepted before t, in cycles t+1 to t+4. A restore is seen when it is offered: ms_ready falls in the next cycle, and a descriptor accepted in the first cycle of the offer is priced before the restore. The restore record moves at once if sym_ready is high, or else in a single ready cycle once the restore starts. It starts only after every accepted descriptor has been priced and no block holds the lanes. The working set then takes the snapshot in four cycles, every context's costs are sent again (72 cycles), and ms_ready and sym_ready rise after the last of them. Blocks started after the restore see only restored costs, and blocks accepted before it see only the old ones.
+A save accepted in cycle t copies the working set as it stands after every symbol accepted before t, in cycles t+1 to t+4. A restore is seen when it is offered: ms_ready falls in the next cycle, and a descriptor accepted in the first cycle of the offer is priced before the restore. The restore record moves at once if sym_ready is high, or else in a single ready cycle once the restore starts. It starts only after every accepted descriptor has been priced and no block holds the lanes, in the first cycle s, two or more cycles after the offer began, in which pricing is idle (STATUS[9]) and no save or window access holds the snapshot macros. The snapshot is read in cycles s + 1 to s + 4, every context's costs are sent again in cycles s + 4 to s + 75, and ms_ready and sym_ready are high again in cycle s + 79. At six lanes sym_ready rises in s + 80 instead when s + 79 is a cycle of phase 0. Blocks started after the restore see only restored costs, and blocks accepted before it see only the old ones.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -436,7 +438,7 @@ Resets
 
 core_rst_n and hresetn are each synchronised by two flops of their own clock, and each is also synchronised into the other clock. A domain is in reset from the second edge of its clock after its pin falls until the second edge after the pin rises: in those cycles its ready outputs and res_valid are low and no beat moves. The core domain's flops take the reset one cycle later through their own register, so they are reset from the third edge until the third edge after the pin rises, and ready rises no earlier than the cycle after that. Every flop is reset synchronously, so a reset must see its clock running.
 
-A core reset alone empties every queue, list, slot, pipeline and FIFO, restores every context to uniform, and clears STATUS, the counters and CTRL to their reset values. Snapshot macro contents are kept. An AHB access in progress is ended with an ERROR response, and the bridge's request and acknowledge toggles restart from zero on both sides.
+A core reset alone empties every queue, list, slot, pipeline and FIFO, restores every context to uniform, and clears STATUS, the counters, CTRL, WIN_CTRL and WIN_DATA to their reset values. Snapshot macro contents are kept. A save that moves at the second core_clk edge after core_rst_n falls may leave its snapshot partly written. An AHB access in progress is ended with an ERROR response, and the bridge's request and acknowledge toggles restart from zero on both sides.
 
 An AHB reset alone clears the bridge on both sides; the core registers keep their values. An access ended by either reset is answered with ERROR. It may or may not have taken effect, and it never takes effect after the reset ends. A snapshot-window access already handed to the core domain completes there.
 
@@ -445,7 +447,7 @@ Each reset's minimum length is 20 ns (16 core_clk cycles and 8 hclk cycles) with
 AHB-Lite
 --------
 
-The slave takes aligned word accesses (hsize 2, haddr[1:0] = 0) at the addresses below. Writes to read-only registers are ignored with an OKAY response, and unused bits read 0. htrans[0] is not used. An access moves its address phase when hsel, htrans[1] and hready are high. The bridge holds hreadyout low until the core domain has done the access, and it answers a read with the register's value. Unmapped or unaligned addresses, other sizes and any access while either domain is in reset get the two-cycle ERROR response. A small responder on hclk keeps running through reset, so that an address phase accepted by hready during reset is also answered with ERROR.
+The slave takes aligned word accesses (hsize 2, haddr[1:0] = 0) at the addresses below. Writes to read-only registers are ignored with an OKAY response, and unused bits read 0. htrans[0] is not used. An access moves its address phase when hsel, htrans[1] and hready are high. The bridge holds hreadyout low until the core domain has done the access, and it answers a read with the register's value. Unmapped or unaligned addresses, other sizes and any access while either domain is in reset get the two-cycle ERROR response. A small responder on hclk keeps running through reset, so that an address phase accepted by hready during reset is also answered with ERROR. The slave sees each reset through its own two-flop copy on hclk, so the first address phase that it serves after either pin rises is the one at the third hclk edge after that rise.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ The slave takes aligned word accesses (hsize 2, haddr[1:0] = 0) at the addresses
      - STATUS
      - R, W1C
      - 0
-     - [0] tag mismatch, [1] neighbour overflow, [2] bad record (sticky); [8] restore in progress, [9] pricing idle (live)
+     - [0] tag mismatch, [1] neighbour overflow, [2] bad record (sticky); [8] restore in progress, [9] pricing idle (live): 1 when no descriptor is queued and no block is in a window, the lanes or the rank unit, whatever built stacks or FIFO results wait
    * - 0x00C
      - BLOCKS
      - R

@@ -65,7 +65,7 @@ Each stage holds about 1,050 ps of logic at the slow corner (see Budgets). The t
    * - first and second result beat
      - last read + 9 and + 10
 
-With a = t the worst case at six lanes is 5 + 14 + 10 = 29 cycles from the descriptor to the second result beat, and at eight lanes 5 + 6 + 10 = 21. The bench asserts the 32-cycle bound on every block and prints the largest latency it saw.
+With a = t the worst case at six lanes is 5 + 14 + 10 = 29 cycles from the descriptor to the second result beat, and at eight lanes 5 + 6 + 10 = 21. The bench asserts the 32-cycle bound on every block that meets the conditions of Interface of mvr, Schedule, and prints the largest latency it saw.
 
 Every cost of a reference comes from one table state, the one current in the cycle its stack is read. The CDF engine puts a context's new costs on the bus four cycles after the symbol moved. The cost pipe delays the bus by three cycles for the lanes, whose look-up is in the third cycle after the read, and by one cycle for the rank unit, which looks up the reference cost one cycle after the read. A symbol accepted in cycle t is therefore seen by every reference read in cycle t + 5 or later. At six lanes a reference is read in two consecutive cycles, so first reads are kept to even cycles and symbols to odd ones, and costs change only between references.
 

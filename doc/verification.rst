@@ -1,7 +1,7 @@
 Verification of mvr
 ===================
 
-The top-level bench (tb/mvr_tb.sv) was written from the interface specification by an engineer who did not write the RTL. It drives every port, checks every result beat against the reference model (model/mvr_model.sv), and asserts the 32-cycle latency bound on every block whose conditions allow it. The sign-off command builds it with Verilator and runs the eleven entries of design.json.
+The top-level bench (tb/mvr_tb.sv) was written from the interface specification by an engineer who did not write the RTL. It drives every port, checks every result beat against the reference model (model/mvr_model.sv), and asserts the 32-cycle latency bound on every block that meets the conditions of Interface of mvr, Schedule. The sign-off command builds it with Verilator and runs the eleven entries of design.json.
 
 Runs
 ----
