@@ -51,8 +51,10 @@ signoff-base: final
 	exit $$status
 
 # The masking revision: its ECO stage on the base's routed database, its final views, its sign-off from the patched
-# copy, and beside it the check of what [frozen] cannot name and the scan shift and reset checks on its netlist.
+# copy, and beside it the check of what [frozen] cannot name, the floorplan and scan targets, and the scan shift and
+# reset checks on its netlist; then its clock report on the sign-off's parasitics.
 MASK_FINAL_DIR := build/eco/flow/final
+MASK_SIGNOFF_DIR := $(ECO_SRC)/build/signoff/mvr_eco
 signoff-eco: mask-final eco-src
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
@@ -60,20 +62,32 @@ signoff-eco: mask-final eco-src
 	(cd $(ECO_SRC) && signoff run signoff/mvr_eco.toml -j $(SIGNOFF_JOBS) --record) || status=1; \
 	wait $$own || status=1; \
 	cat $(FLOW_DIR)/logs/mask_own_checks.log; \
+	SPEF_DIR=$(MASK_SIGNOFF_DIR)/parasitics $(MAKE) --no-print-directory mask-clock-report || status=1; \
 	exit $$status
 
 # The masking revision's own checks, which need no extracted parasitics, run beside its sign-off. Each one runs,
 # and the target fails if any of them failed.
-.PHONY: mask-own-checks
+.PHONY: mask-own-checks mask-check-final mask-clock-report
 mask-own-checks: mask-final
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory mask-check-final || status=1; \
 	tclsh scripts/reset_check.tcl $(MASK_FINAL_DIR)/mvr.v build/reset_check/mask || status=1; \
 	NETLIST=$(MASK_FINAL_DIR)/mvr.v SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift_mask openroad -no_init -exit -threads 1 \
 	    scripts/scan_shift.tcl > $(FLOW_DIR)/logs/scan_shift_mask.log 2>&1 || status=1; \
 	grep '^scan_shift:' $(FLOW_DIR)/logs/scan_shift_mask.log; \
 	exit $$status
+
+# The floorplan and scan targets (SLVT share, pin edges, signal layers, chains) on the revision's final database.
+mask-check-final: mask-final
+	$(call run_stage,check_final_mask,scripts/check_floorplan.tcl,CHECK_STAGE=final CHECK_DB=$(MASK_FINAL_DIR)/mvr.odb)
+	@grep '^check_floorplan:' $(FLOW_DIR)/logs/check_final_mask.log
+
+# The clock report on the revision's final database, on the sign-off's parasitics when SPEF_DIR names them.
+mask-clock-report: mask-final
+	$(call run_stage,clock_report_mask,scripts/clock_report.tcl,CHECK_DB=$(MASK_FINAL_DIR)/mvr.odb)
+	@grep '^clock_report:' $(FLOW_DIR)/logs/clock_report_mask.log
 
 # CLOCK TREE FIGURES
 # Insertion delay and skew at the registers, and the lead of every macro clock pin, on the sign-off's extracted

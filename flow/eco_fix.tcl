@@ -3,9 +3,9 @@
 # (ECO_SPEF), and finds the pins over 95% of the slew limit, or over the capacitance limit, at either corner, with
 # scan_en free. Each such net's driver is resized to the smallest stronger cell of the same function and threshold
 # flavour whose slew on the net's extracted wire stays within 85% of the limit. The resized cells are legalised with
-# every other cell locked. Every signal and clock net then loses its wire and the block is routed globally again, as
-# in the masking stage (flow/mask.tcl); the detailed route and the timing run in sessions of their own
-# (flow/eco_route.tcl, flow/eco_timing.tcl), as after that stage.
+# every other cell locked. Every signal net then loses its wire and the block is routed globally again, as in the
+# masking stage (flow/mask.tcl), and the clock nets keep their wires; the detailed route and the timing run in
+# sessions of their own (flow/eco_route.tcl, flow/eco_timing.tcl), as after that stage.
 #
 # The masking revision needs it: its whole reroute lengthened one untouched u_nbr_scan net, driven by an SLVT BUFx2
 # with ten loads, to 324.9 ps of slew at SS (run r23m), against 228.0 ps on the base's route and 252 ps on its own
@@ -43,6 +43,9 @@ if {$patches == 0} {
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The cells on the clock nets, whose wires the whole route keeps (see WHOLE ROUTE).
+source flow/clock_wires.tcl
+set clock_cells_before [clock_net_cells [dict get [kept_clock_nets $block {}] kept]]
 # scan_en stays free (the constraints leave it so), as in the repairs of the post-route stages.
 
 # PINS OVER A LIMIT
@@ -238,20 +241,18 @@ foreach name $moved {
 puts "$tag: [llength $moved] resized cells moved by the legalisation"
 
 # WHOLE ROUTE
-# Every signal and clock net loses its wire, and the block is routed globally with the masking stage's settings.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
+# Every signal net loses its wire, and the block is routed globally with the masking stage's settings. The clock
+# nets keep their wires and lose their guides, as in the masking stage (flow/clock_wires.tcl); the stage fails if a
+# resized or moved cell is on one of them.
+set kept_clocks [dict get [kept_clock_nets $block {}] kept]
+check_clock_net_cells $block $clock_cells_before "by the resize"
+set destroyed [unroute_all_but $block $kept_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
+clear_kept_guides $kept_clocks
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 puts "$tag: [corner_summary ${tag}_11_eco_fix_guides]"
 write_db $::env(ECO_OUT)
 puts "$tag 11_eco_fix: [dict size $resized] drivers resized, [llength $moved] moved; $destroyed nets unrouted and\
-      routed again globally"
+      routed again globally, [dict size $kept_clocks] clock nets kept with their wires"

@@ -1,6 +1,7 @@
 # DETAILED ROUTE OF A POST-ROUTE ECO, IN A SESSION OF ITS OWN
-# The ECO stage (flow/eco.tcl) and the masking stage (flow/mask.tcl) repair, legalise, unroute every signal and clock
-# net and route the block globally, and write that database. This session reads it, routes in detail from the
+# The ECO stage (flow/eco.tcl) repairs, legalises, unroutes every signal and clock net, routes the block globally
+# and writes that database; the masking stage (flow/mask.tcl) does the same but keeps the wires of the frozen clock
+# tree. This session reads it, routes in detail from the
 # guides in the database, as stages 8 and 9 do, fills, writes the routed database and extracts its parasitics into
 # a SPEF file. The timing and the Vt swaps run in a session of their own (flow/eco_timing.tcl), which reads the
 # routed database and this SPEF file.
@@ -14,7 +15,7 @@
 #
 # Environment: ECO_TAG (eco or mask, the prefix of the log lines), ECO_IN (the globally routed database), ECO_OUT
 # (the routed database), ECO_DIR (the flow folder of the revision, for reports and parasitics; the SPEF file is
-# ECO_DIR/eco/11_eco.spef).
+# ECO_DIR/eco/11_eco.spef), ECO_KEEP_CLOCKS (1 where clock nets keep their wires).
 source flow/corners.tcl
 foreach name {ECO_TAG ECO_IN ECO_OUT ECO_DIR} {
     if {![info exists ::env($name)]} {
@@ -29,22 +30,39 @@ set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 file mkdir $dir/reports $dir/eco
 
-# Every signal and clock net must come with a guide and without a wire.
+# Every signal and clock net must come with a guide and without a wire. With ECO_KEEP_CLOCKS set (the masking
+# revision, flow/clock_wires.tcl), a clock net may instead keep its wire and have no guide: the router then routes
+# every other net among those wires and leaves them as they are.
+set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS)}]
+set clock_names {}
+if {$keep_clocks} {
+    source flow/clock_wires.tcl
+    set clock_names [clock_nets $block]
+}
 set unguided {}
-set wired 0
+set wired {}
+set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] ne "NULL"} {
-        incr wired
+    set has_wire [expr {[$net getWire] ne "NULL"}]
+    set has_guide [expr {[llength [$net getGuides]] > 0}]
+    if {$has_wire && !$has_guide && [dict exists $clock_names [$net getName]]} {
+        incr kept
+        continue
     }
-    if {[llength [$net getGuides]] == 0} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {$has_wire} {
+        lappend wired [$net getName]
+    }
+    if {!$has_guide} {
         lappend unguided [$net getName]
     }
 }
-if {[llength $unguided] > 0 || $wired > 0} {
-    error "eco_route: [llength $unguided] nets without a guide (such as [lrange $unguided 0 4]), $wired with wires"
+if {[llength $unguided] > 0 || [llength $wired] > 0} {
+    error "eco_route: [llength $unguided] nets without a guide (such as [lrange $unguided 0 4]), [llength $wired]\
+           with wires (such as [lrange $wired 0 4])"
 }
+puts "$tag: [expr {$keep_clocks ? "$kept clock nets keep their wires" : "every net routed anew"}]"
 
 # Pin access as at stage 9 (flow/pin_access.tcl): the access points that stage 9 stored are cleared, and the
 # router computes them afresh. The stage fails if one is left.

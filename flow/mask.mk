@@ -48,7 +48,8 @@ mask-patch: $(MASK_DIR)/patch.tcl
 # ECO ON THE ROUTED BASE
 # The patch goes onto the base after its own post-route stage, and the whole block is routed again. The router
 # takes every core but one, as in the base.
-$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/mask.tcl flow/se_split.tcl constraints/mvr.sdc) \
+$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/mask.tcl flow/se_split.tcl \
+                                           flow/clock_wires.tcl constraints/mvr.sdc) \
                                $(MASK_DIR)/patch.tcl
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask 11_eco_groute"
@@ -58,11 +59,11 @@ $(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.
 	@cat $(MASK_DIR)/logs/11_eco_groute.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_groute.log
 
-# The detailed route in a session of its own, with the base's script.
+# The detailed route in a session of its own, with the base's script, among the kept clock wires.
 $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl \
-                                           flow/pin_access.tcl constraints/mvr.sdc)
+                                           flow/pin_access.tcl flow/clock_wires.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco_route"
-	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_groute.odb \
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_KEEP_CLOCKS=1 ECO_IN=$(MASK_DIR)/11_eco_groute.odb \
 	    ECO_OUT=$(MASK_DIR)/11_eco_route.odb ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco_route %e s" \
 	    -o $(MASK_DIR)/logs/11_eco_route.time \
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_DIR)/logs/11_eco_route.log 2>&1 \

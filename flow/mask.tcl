@@ -443,6 +443,23 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     error "mask: chain lengths $lengths differ by more than one"
 }
 
+# FROZEN CLOCK TREE
+# Every core_clk and hclk net keeps the base's wire (flow/clock_wires.tcl), except the leaves that gain a new flop,
+# which are routed again. The cells on the kept nets must not move or change size under those wires, so they are
+# locked in each legalisation and the repairs may not resize a flop or latch (scan flops and clock gates are out of
+# use already, flow/corners.tcl). The stage fails if one of them has changed before the route. A do-not-touch mark
+# on those cells would also stop the repairs from buffering their inputs (RSZ-3006 on a clock gate's enable).
+source flow/clock_wires.tcl
+set clock_keep [kept_clock_nets $block $mask_added]
+set kept_clocks [dict get $clock_keep kept]
+set kept_clock_cells [clock_net_cells $kept_clocks]
+set_dont_use {DFFHQN* DLL*}
+dict for {leaf flops} [dict get $clock_keep rerouted] {
+    puts "mask: clock leaf $leaf routed again for [llength $flops] new flops ([string map {\\ {}} $flops])"
+}
+puts "mask: [dict size $kept_clocks] clock nets keep the base's wires, [dict size $kept_clock_cells] cells on them\
+      locked, [dict size [dict get $clock_keep rerouted]] leaves routed again"
+
 # SCAN ENABLE LEAVES
 # The revision routes the whole block again (see REROUTE), which moves each leaf of the scan enable tree's slew by
 # tens of picoseconds: run r20m went from the base's 17 SE pins over the slew limit at FF to 122. So every leaf with
@@ -461,14 +478,16 @@ puts "mask: [llength [dict get $split insts]] scan enable buffers added, leaves 
       [llength [dict get $split skipped]] such leaves have no buffer driver ([lrange [dict get $split skipped] 0 4])"
 
 # LEGALISATION
-# Every instance that the patch did not touch is locked, so that only new cells and changed flops move.
+# Every instance that the patch did not touch is locked, and so is every cell on a kept clock net, so that only new
+# cells and changed cells off the kept clock wires move.
 proc lock_untouched {} {
     global before mask_touched
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && ![dict exists $mask_touched $name] &&
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            ([dict exists $::kept_clock_cells $name] || (![dict exists $mask_touched $name] &&
+             [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]))} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -569,7 +588,8 @@ check_placement -verbose
 count_moved repair
 
 # REROUTE
-# The whole block is routed again, globally and in detail, for the reasons given in the base's post-route stage.
+# Every signal net and the clock leaves that gain a new flop are routed again, globally and in detail, for the
+# reasons given in the base's post-route stage; the other clock nets keep their wires (FROZEN CLOCK TREE).
 proc add_nets {inst} {
     global touched
     foreach term [$inst getITerms] {
@@ -597,14 +617,8 @@ foreach name [concat [dict keys $mask_nets] $mask_old] {
         dict set touched $name $net
     }
 }
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
+check_clock_net_cells $block $kept_clock_cells "before the route"
+set destroyed [unroute_all_but $block $kept_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
 puts "mask: $changed cells changed, [dict size $touched] nets changed"
@@ -664,7 +678,10 @@ if {[info exists ::env(MASK_STOP)]} {
     exit
 }
 
-puts "mask: $destroyed nets unrouted and routed again globally"
+check_clock_net_cells $block $kept_clock_cells "after the setup repair on the guides"
+clear_kept_guides $kept_clocks
+puts "mask: $destroyed nets unrouted and routed again globally; [dict size $kept_clocks] clock nets keep their wires\
+      and have no guide"
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl), from the guides in this database, as in the
 # base's post-route stage.

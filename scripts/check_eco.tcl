@@ -67,6 +67,108 @@ proc next_on_chain {net} {
     return ""
 }
 
+# CLOCK NETS AND THEIR WIRES
+# The clock network is found from its sinks back to the ports: the net on every flop's or latch's CLK pin and on
+# every macro clock pin, then the input net of each buffer, inverter or clock gate (CLK pin) that drives a net found,
+# up to a port. (The masking stage finds its kept clock nets from the ports forwards, flow/clock_wires.tcl.) Each
+# net's wire is written out as its decoded sequence of paths, points, vias, patches and pin connections, with layer,
+# via, rule and pin names in place of ids, and as its encoded stream, so that the two databases compare shape by
+# shape.
+proc clock_sink_pins {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return [lmap term [$inst getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {![regexp {^[rw]?clk$} $pin]} continue
+            set term
+        }]
+    }
+    if {[$master isSequential]} {
+        set term [$inst findITerm CLK]
+        return [expr {$term eq "NULL" ? {} : [list $term]}]
+    }
+    return {}
+}
+
+proc clock_network {block} {
+    set nets {}
+    set work {}
+    foreach inst [$block getInsts] {
+        foreach term [clock_sink_pins $inst] {
+            if {[$term getNet] ne "NULL"} {
+                lappend work [$term getNet]
+            }
+        }
+    }
+    while {[llength $work]} {
+        set work [lassign $work net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set input ""
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        }
+        if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+            lappend work [[$inst findITerm $input] getNet]
+        }
+    }
+    return $nets
+}
+
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT ||
+            $op == $odb::dbWireDecoder_VWIRE} {
+            lappend shapes "path [[$decoder getLayer] getName] [$decoder getWireType]"
+        } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+            lappend shapes "junction [[$decoder getLayer] getName] [$decoder getJunctionValue]"
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lappend shapes "point [$decoder getPoint]"
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend shapes "point_ext [$decoder getPoint_ext]"
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            lappend shapes "via [[$decoder getVia] getName]"
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lappend shapes "via [[$decoder getTechVia] getName]"
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lappend shapes rect
+        } elseif {$op == $odb::dbWireDecoder_ITERM} {
+            set term [$decoder getITerm]
+            lappend shapes "pin [[$term getInst] getName]/[[$term getMTerm] getName]"
+        } elseif {$op == $odb::dbWireDecoder_BTERM} {
+            lappend shapes "port [[$decoder getBTerm] getName]"
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            lappend shapes "rule [[$decoder getRule] getName]"
+        } else {
+            error "check_eco: wire of [$net getName] has opcode $op, which the check does not read"
+        }
+    }
+
+    # The decoder gives a patch's offsets only through reference arguments, so the encoded stream is compared too.
+    # Layer, via and rule ids are the technology's, the same in both databases.
+    set encoded {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend encoded "[$wire getOpcode $index]:[$wire getData $index]"
+    }
+    lappend shapes "encoded [join $encoded { }]"
+    return $shapes
+}
+
 proc collect {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
@@ -160,9 +262,16 @@ proc collect {path} {
         set name
     }]]
 
+    # Clock nets: each one's sinks and wire
+    set clock_wires {}
+    dict for {name net} [clock_network $block] {
+        set sinks [lmap term [$net getITerms] {[$term getInst] getName}]
+        dict set clock_wires $name [list $sinks [wire_shapes $net]]
+    }
+
     odb::dbDatabase_destroy $db
     return [dict create cells $cells macros $macros clocks $clocks supply $supply lengths $lengths breaks $breaks \
-                unchained $unchained]
+                unchained $unchained clock_wires $clock_wires]
 }
 
 set base [collect $::env(CHECK_BASE)]
@@ -250,6 +359,49 @@ foreach name $added_flops {
 }
 result [expr {![llength $off_leaves]}] leaves \
     "[llength $added_flops] new flops, [llength $off_leaves] not on a clock driver of the base[examples $off_leaves]"
+
+# CLOCK WIRES
+# Every clock net of the base keeps its wire in the revision, shape for shape, but for the leaves that gain a new
+# flop, which are routed again and listed. A clock net that the revision adds, loses or leaves without a wire fails.
+set base_clock_wires [dict get $base clock_wires]
+set revision_clock_wires [dict get $revision clock_wires]
+set same 0
+set gaining {}
+set clock_changes {}
+dict for {name entry} $base_clock_wires {
+    lassign $entry base_sinks base_shapes
+    if {![dict exists $revision_clock_wires $name]} {
+        lappend clock_changes "$name is no clock net of the revision"
+        continue
+    }
+    lassign [dict get $revision_clock_wires $name] sinks shapes
+    set new_flops {}
+    foreach sink $sinks {
+        if {$sink in $added_flops} {
+            lappend new_flops $sink
+        }
+    }
+    if {![llength $shapes]} {
+        lappend clock_changes "$name has no wire"
+    } elseif {[llength $new_flops]} {
+        lappend gaining "$name ([llength $new_flops] new: [join $new_flops {, }])"
+    } elseif {$shapes eq $base_shapes} {
+        incr same
+    } else {
+        lappend clock_changes "$name changed ([llength $base_shapes] shapes in the base, [llength $shapes] now)"
+    }
+}
+foreach name [dict keys $revision_clock_wires] {
+    if {![dict exists $base_clock_wires $name]} {
+        lappend clock_changes "$name is a new clock net"
+    }
+}
+result [expr {$same > 0 && ![llength $clock_changes]}] clock_wires \
+    "[dict size $base_clock_wires] clock nets in the base, $same with the same wire, [llength $gaining] leaves routed\
+     again for new flops, [llength $clock_changes] changed[examples $clock_changes]"
+foreach leaf $gaining {
+    puts "check_eco: clock leaf routed again: [string map {\\ {}} $leaf]"
+}
 
 if {$failures} {
     error "check_eco: $failures checks failed"
