@@ -84,6 +84,33 @@ proc unroute_all_but {block kept} {
     return $destroyed
 }
 
+# The global router routes only nets without a wire and counts no demand from the kept wires, so the signal guides
+# would take room that the clock wires hold. Each kept wire is therefore taken off its net for the global route, so
+# that the router routes the clock nets too and counts their demand, and put back afterwards. Returns a dict from
+# net name to wire.
+proc detach_kept_wires {kept} {
+    set wires {}
+    dict for {name net} $kept {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "clock_wires: kept clock net $name has no wire"
+        }
+        $wire detach
+        dict set wires $name $wire
+    }
+    return $wires
+}
+
+proc attach_kept_wires {kept wires} {
+    dict for {name wire} $wires {
+        set net [dict get $kept $name]
+        if {[$net getWire] ne "NULL"} {
+            error "clock_wires: kept clock net $name has a wire of its own before its kept wire is put back"
+        }
+        $wire attach $net
+    }
+}
+
 # After the global route the kept clock nets lose their guides, so that the detailed router routes every other net
 # among their wires and leaves them as they are (flow/eco_route.tcl checks both).
 proc clear_kept_guides {kept} {

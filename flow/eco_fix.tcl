@@ -247,10 +247,12 @@ puts "$tag: [llength $moved] resized cells moved by the legalisation"
 set kept_clocks [dict get [kept_clock_nets $block {}] kept]
 check_clock_net_cells $block $clock_cells_before "by the resize"
 set destroyed [unroute_all_but $block $kept_clocks]
+set kept_wires [detach_kept_wires $kept_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
-clear_kept_guides $kept_clocks
 estimate_parasitics -global_routing
+attach_kept_wires $kept_clocks $kept_wires
+clear_kept_guides $kept_clocks
 set_case_analysis 0 [get_ports scan_en]
 puts "$tag: [corner_summary ${tag}_11_eco_fix_guides]"
 write_db $::env(ECO_OUT)

@@ -589,7 +589,10 @@ count_moved repair
 
 # REROUTE
 # Every signal net and the clock leaves that gain a new flop are routed again, globally and in detail, for the
-# reasons given in the base's post-route stage; the other clock nets keep their wires (FROZEN CLOCK TREE).
+# reasons given in the base's post-route stage. The other clock nets keep their wires (FROZEN CLOCK TREE), which are
+# taken off their nets for the global route so that it counts their demand (flow/clock_wires.tcl). In run r25m's
+# first try the guides had left that room to the signals, and the detailed route's first pass found ten times the
+# base's violations (350,000 at 70%) before it ran out of memory beside the base's sign-off.
 proc add_nets {inst} {
     global touched
     foreach term [$inst getITerms] {
@@ -619,6 +622,7 @@ foreach name [concat [dict keys $mask_nets] $mask_old] {
 }
 check_clock_net_cells $block $kept_clock_cells "before the route"
 set destroyed [unroute_all_but $block $kept_clocks]
+set kept_wires [detach_kept_wires $kept_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
 puts "mask: $changed cells changed, [dict size $touched] nets changed"
@@ -670,6 +674,10 @@ count_moved "the setup repair on the guides"
 estimate_parasitics -global_routing
 puts "mask: [corner_summary mask_guides]"
 
+check_clock_net_cells $block $kept_clock_cells "after the setup repair on the guides"
+attach_kept_wires $kept_clocks $kept_wires
+clear_kept_guides $kept_clocks
+
 # A trial run stops here, with the database and netlist of the patched block.
 if {[info exists ::env(MASK_STOP)]} {
     write_db $::env(MASK_STOP)/mask_groute.odb
@@ -678,8 +686,6 @@ if {[info exists ::env(MASK_STOP)]} {
     exit
 }
 
-check_clock_net_cells $block $kept_clock_cells "after the setup repair on the guides"
-clear_kept_guides $kept_clocks
 puts "mask: $destroyed nets unrouted and routed again globally; [dict size $kept_clocks] clock nets keep their wires\
       and have no guide"
 
