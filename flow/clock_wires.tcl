@@ -151,3 +151,103 @@ proc check_clock_net_cells {block cells stage} {
         error "clock_wires: [llength $changed] cells under kept clock wires changed $stage: [lrange $changed 0 4]"
     }
 }
+
+# FIXED COPIES FOR THE DETAILED ROUTE
+# The detailed router takes a net with a wire and no guide as a net with an initial route: where such a net has a
+# marker it rips it up and routes it again inside guides made around its pins, which broke 235 kept clock nets in run
+# r25m (DRT-0206). A net whose wire is of type FIXED it never rips up. So for the detailed route each kept net's wire
+# is taken off the net and kept aside, and the net gets a copy of it with every path of type FIXED; after the route
+# the copy is destroyed and the kept wire put back, unchanged in every opcode. Returns a dict from net name to the
+# kept wire.
+proc fixed_copy_ops {wire} {
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set ops {}
+    while {1} {
+        set op [$dec next]
+        switch $op {
+            0 { lappend ops [list path [$dec getLayer]] }
+            1 { lappend ops [list junction [$dec getJunctionValue]] }
+            2 { lappend ops [list short [$dec getJunctionValue] [$dec getLayer]] }
+            3 { lappend ops [list vwire [$dec getJunctionValue] [$dec getLayer]] }
+            4 { lappend ops [list point [$dec getJunctionId] {*}[$dec getPoint]] }
+            5 { lappend ops [list pointx [$dec getJunctionId] {*}[$dec getPoint_ext]] }
+            6 { lappend ops [list via [$dec getJunctionId] [$dec getVia]] }
+            7 { lappend ops [list techvia [$dec getJunctionId] [$dec getTechVia]] }
+            8 { lappend ops [list rect {*}[$dec getRect]] }
+            9 { lappend ops [list iterm [$dec getITerm]] }
+            10 { lappend ops [list bterm [$dec getBTerm]] }
+            12 break
+            default {
+                odb::delete_dbWireDecoder $dec
+                error "clock_wires: opcode $op in the wire of [[$wire getNet] getName] has no FIXED copy"
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $dec
+    return $ops
+}
+
+# Encodes the ops into the net's new wire with the given type. Junction ids are mapped from the old wire to the
+# new one. The encoder starts a junction's path at the junction point itself, so the decoder's first point after a
+# junction, which is that point, is not added again. Point properties (the extraction's segment ids) and via colours
+# are left out: the copy only has to give the router the same shapes.
+proc encode_ops {net ops type} {
+    set enc [odb::new_dbWireEncoder]
+    $enc begin [odb::dbWire_create $net]
+    set map {}
+    set after_junction 0
+    foreach op $ops {
+        set args [lassign $op kind]
+        if {$kind eq "point" && $after_junction} {
+            dict set map [lindex $args 0] $junction_id
+            set after_junction 0
+            continue
+        }
+        set after_junction 0
+        switch $kind {
+            path { $enc newPath [lindex $args 0] $type }
+            junction {
+                set junction_id [dict get $map [lindex $args 0]]
+                $enc newPath $junction_id $type
+                set after_junction 1
+            }
+            short { $enc newPathShort [dict get $map [lindex $args 0]] [lindex $args 1] $type }
+            vwire { $enc newPathVirtualWire [dict get $map [lindex $args 0]] [lindex $args 1] $type }
+            point { lassign $args id x y; dict set map $id [$enc addPoint $x $y] }
+            pointx { lassign $args id x y ext; dict set map $id [$enc addPoint $x $y $ext] }
+            via { dict set map [lindex $args 0] [$enc addVia [lindex $args 1]] }
+            techvia { dict set map [lindex $args 0] [$enc addTechVia [lindex $args 1]] }
+            rect { $enc addRect {*}$args }
+            iterm { $enc addITerm [lindex $args 0] }
+            bterm { $enc addBTerm [lindex $args 0] }
+        }
+    }
+    $enc end
+    odb::delete_dbWireEncoder $enc
+}
+
+proc fixed_copies {kept} {
+    set originals {}
+    dict for {name net} $kept {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "clock_wires: kept clock net $name has no wire"
+        }
+        set ops [fixed_copy_ops $wire]
+        $wire detach
+        dict set originals $name $wire
+        encode_ops $net $ops FIXED
+    }
+    return $originals
+}
+
+proc restore_originals {kept originals} {
+    dict for {name wire} $originals {
+        set net [dict get $kept $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
+    }
+}

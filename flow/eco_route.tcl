@@ -31,8 +31,8 @@ set block [ord::get_db_block]
 file mkdir $dir/reports $dir/eco
 
 # Every signal and clock net must come with a guide and without a wire. With ECO_KEEP_CLOCKS set (the masking
-# revision, flow/clock_wires.tcl), a clock net may instead keep its wire and have no guide: the router then routes
-# every other net among those wires and leaves them as they are.
+# revision, flow/clock_wires.tcl), a clock net may instead keep its wire and have no guide: the router routes every
+# other net among those wires, which it sees as FIXED copies (FIXED COPIES in flow/clock_wires.tcl).
 set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS)}]
 set clock_names {}
 if {$keep_clocks} {
@@ -42,12 +42,14 @@ if {$keep_clocks} {
 set unguided {}
 set wired {}
 set kept 0
+set kept_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set has_wire [expr {[$net getWire] ne "NULL"}]
     set has_guide [expr {[llength [$net getGuides]] > 0}]
     if {$has_wire && !$has_guide && [dict exists $clock_names [$net getName]]} {
         incr kept
+        dict set kept_nets [$net getName] $net
         continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -74,9 +76,17 @@ if {$stored > 0} {
 }
 puts "$tag: stored pin access cleared on $cleared instances"
 
+if {$keep_clocks} {
+    set originals [fixed_copies $kept_nets]
+    puts "$tag: [dict size $originals] kept clock wires given to the router as FIXED copies"
+}
 set route_start [clock seconds]
 detailed_route -output_drc $dir/reports/11_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "$tag: routed in detail in [expr {[clock seconds] - $route_start}] s"
+if {$keep_clocks} {
+    restore_originals $kept_nets $originals
+    puts "$tag: [dict size $originals] kept clock wires put back"
+}
 
 # Every net with two or more pins must have wires, whatever the router's markers say. The stage fails at its end
 # if one has none, once the database is written for inspection.

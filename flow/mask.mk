@@ -104,10 +104,10 @@ $(MASK_FIX)/11_eco_fix_groute.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corn
 	@grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix_groute.log
 
 $(MASK_FIX)/11_eco_fix_route.odb: $(call stamp,$(MASK_FIX)/11_eco_fix_groute.odb flow/corners.tcl flow/eco_route.tcl \
-                                              flow/pin_access.tcl constraints/mvr.sdc)
+                                              flow/pin_access.tcl flow/clock_wires.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco_fix_route"
 	@if $(mask_nothing_to_fix); then cp $(MASK_FIX)/11_eco_fix_groute.odb $@; echo "mask 11_eco_fix_route: nothing to fix, input taken"; else \
-	    OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_FIX)/11_eco_fix_groute.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
+	    OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_KEEP_CLOCKS=1 ECO_IN=$(MASK_FIX)/11_eco_fix_groute.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
 	    /usr/bin/time -f "11_eco_fix_route %e s" -o $(MASK_FIX)/logs/11_eco_fix_route.time \
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_FIX)/logs/11_eco_fix_route.log 2>&1 \
 	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix_route.log; exit 1; }; \

@@ -589,10 +589,9 @@ count_moved repair
 
 # REROUTE
 # Every signal net and the clock leaves that gain a new flop are routed again, globally and in detail, for the
-# reasons given in the base's post-route stage. The other clock nets keep their wires (FROZEN CLOCK TREE), which are
-# taken off their nets for the global route so that it counts their demand (flow/clock_wires.tcl). In run r25m's
-# first try the guides had left that room to the signals, and the detailed route's first pass found ten times the
-# base's violations (350,000 at 70%) before it ran out of memory beside the base's sign-off.
+# reasons given in the base's post-route stage. The other clock nets keep their wires (FROZEN CLOCK TREE). For the
+# global route those wires are taken off their nets, so that the router routes the clock nets too and counts their
+# demand, and put back afterwards; the detailed route sees them as FIXED copies (flow/clock_wires.tcl).
 proc add_nets {inst} {
     global touched
     foreach term [$inst getITerms] {
