@@ -316,3 +316,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 178,341 cells (sign-off)
      - 25,987 (sign-off)
+   * - r25 (base rebuilt from an empty build folder by the committed flow; own checks, clock report and views, no whole sign-off)
+     - 4d2cbfe RTL, f8ca291 flow
+     - final database in 2 h 38 min; floorplan and scan check, reset check, scan shift and clock report pass; a layout of its own, not r21's (the ECO stage changed 4,383 cells against r21's 4,416)
+     - +11.9 (stage 11)
+     - 0
+     - +2.2 at FF, +16.6 at SS (stage 11)
+     - 0 (stage 8)
+     - 0 router markers, no unrouted net (stage 11)
+     - 177,848 logic cells routed (285 in RVT)
+     - 26,124 (own check)
+   * - r25m (masking revision on r25 with the base's clock wires kept; detailed route only)
+     - 4d2cbfe RTL with eco/rtl.patch, f8ca291 masking stage, 65a3852 FIXED copies
+     - masking stage as planned (5 leaves routed again, 4,422 clock nets kept); detailed route, attempt 2: DRT-0206 on 235 kept clock nets after its first iteration (432,106 violations); attempt 3: the kept wires as FIXED copies, 184,277 violations after the first iteration (base 61,839) and DRT-0206 on 7 kept trunk nets; not finished
+     - 30.9 on the guides (stage)
+     - n/a
+     - -3.6 at FF on the guides, left to the swaps
+     - 0 (stage)
+     - route stopped after its first iteration (DRT-0206)
+     - not finished
+     - not finished
