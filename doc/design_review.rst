@@ -177,7 +177,7 @@ Weaknesses found in the closure runs
 
 W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
 parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by probes of r20m's and r21m's databases
-(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst).
+(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst); W8 by reading the masking stage against the requirements after r24m, and by run r25m (runs/r25m_masking_clock_kept.rst).
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,8 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
      - medium
      - A post-route stage of the revision (flow/eco_fix.tcl, commit 2e18314) resizes the driver of each net with a pin over 95% of the slew limit on the routed wires, to bring it within 85% of the limit on the same wire (u_nbr_scan/_27394_ to BUFx4, 0.815), and routes the whole block again. A route of only the resized cell's nets, as the plan asks, was tried first on r23m's database (commit 3e5a512) and failed: DRT-1231 on untouched pins, then 494 markers against the kept wires after 64 iterations.
      - r24m's sign-off: no slew or capacitance miss at any corner in either mode (worst slew 301.7 ps at SS; r23m: 3 pins over at SS, 324.9 ps). The plan's route of only the touched nets stays undone: the revision routes the whole block again, twice.
+   * - W8
+     - The masking stage and its post-route fix took the wire of every net but the supplies, so the masking revision r24m has the base's clock cells and places but none of its clock wires, against the requirement that the clock tree stay frozen after netlist freeze; the sign-off's frozen check compares cells, places and sinks and passed. Found by reading the stage against the requirements, after r24m.
+     - high
+     - The stage keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl, flow/mask.tcl), takes the kept wires off their nets for the global route so that it counts their demand, and gives them to the detailed router as FIXED copies, which it never rips up (flow/eco_route.tcl). ``make eco-check`` compares every clock net's wire with the base. Open: the detailed route still stops after its first iteration (DRT-0206 on seven kept trunk nets), so no layout of the revision keeps the tree yet.
+     - ``make eco-check`` fails on a whole reroute (r25's stage 9 against its ECO stage's output: 4,194 of 4,412 clock nets changed) and on one clock net rerouted (``make eco-check-test``). Run r25m: the detailed route with kept wires that had no guide broke 235 of them (DRT-0206); with FIXED copies 7 (runs/r25m_masking_clock_kept.rst). r24m, the revision's latest layout with a whole sign-off, keeps the miss.

@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r21, the base revision's latest routed database and its whole sign-off run, unless another run is named; r21 has r17's layout with the ECO stage run again, its scan enable leaves split ahead of its whole reroute. The masking revision's layout is run r23m, built on r21's database, with its whole sign-off run; its clock and view figures below are still those of run r22m, built on r20's database (the base before r21). The block is not signed off (see the pending list of the sign-off).
+Figures below come from run r21 for the base revision and from run r24m for the masking revision, each with its whole sign-off run, unless the text names another run. r21 is r17's layout with the ECO stage run again; r24m is built on r21's database. r24m keeps the cells and places of r21's clock tree but not its wires (see Clocks). Neither revision is signed off (see the pending list of the sign-off).
 
 Outline
 -------
@@ -73,20 +73,17 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
 .. list-table::
    :header-rows: 1
 
-   * - core_clk insertion delay at the registers
+   * - core_clk insertion delay at the registers (clock report on the sign-off's parasitics)
      - SS
      - FF
-   * - final database (clock report on extracted parasitics)
-     - 444.6 to 576.5 ps, mean 506.7 ps (run r21; r20: 439.3 to 576.1 ps)
-     - 276.5 to 363.1 ps, mean 314.9 ps (run r21; r20: 272.9 to 361.9 ps)
-   * - masking revision, final database (clock report on its sign-off's parasitics)
-     - 447.5 to 577.1 ps, mean 503.5 ps (run r24m, on r21's frozen tree)
-     - 277.4 to 363.8 ps, mean 312.6 ps (run r24m)
-   * - clock tree stage, placement estimate (run r17)
-     - 449.2 to 578.6 ps, mean 523.3 ps
-     - 281.9 to 372.7 ps, mean 326.3 ps
+   * - base revision, run r21
+     - 444.6 to 576.5 ps, mean 506.7 ps
+     - 276.5 to 363.1 ps, mean 314.9 ps
+   * - masking revision, run r24m
+     - 447.5 to 577.1 ps, mean 503.5 ps
+     - 277.4 to 363.8 ps, mean 312.6 ps
 
-Run r17's latest registers include the three that the ECO stage clocks later on purpose (two BUFx2 each, flow/eco_skew.tcl), the clock gates of the four snapshot RAMs are SLVT after the route (flow/eco_vt.tcl, for the edge at their macro clock pins), ten leaves of the tree are split in two by the ECO stage (flow/eco_leaves.tcl), each half on a buffer of the same size fed from the same net, and seven leaf buffers are SLVT after the route, six for setup or hold and one for the edge at its register clock pins. In run r19 fourteen more leaf buffers are SLVT, those of the registers whose arrival at SS was more than 55 ps after the mean, so that every register on a port path is within 62.5 ps of the mean (59.1 ps at SS, as in r20; 57.2 ps in r21, whose ECO stage takes twelve leaf buffers to SLVT for it). Run r20's hold swaps change no clock cell. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+The base's ECO stage clocks three registers later on purpose (two BUFx2 each, flow/eco_skew.tcl), splits in two the clock leaves whose register clock pins see too slow an edge, each half on a buffer of the same size fed from the same net (flow/eco_leaves.tcl), and after the route takes to SLVT the clock gates of the four snapshot RAMs (for the edge at their macro clock pins) and the leaf buffers of registers whose clock edge is slow or whose arrival at SS is more than 55 ps after the mean (flow/eco_vt.tcl), so that every register on a port path is within 62.5 ps of the mean. The masking revision r24m has r21's clock cells at their places, but its masking stage and post-route fix routed every core_clk and hclk net again, so its insertion delays differ from the base's by a few picoseconds. The committed flow keeps the base's clock wires instead, except on the leaves that gain the revision's new flops (flow/clock_wires.tcl), and ``make eco-check`` compares every clock net's wire with the base's; no layout of the revision has yet been finished with it. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------
@@ -107,50 +104,50 @@ Every data interface is valid/ready on core_clk. The block was closed against th
      - Clock
      - External delay
      - Left inside the block
-     - Timing model, SS
-     - Timing model, FF
+     - Timing model, SS (base, run r25)
+     - Timing model, FF (base, run r25)
    * - ``ms_*`` (motion search)
      - core_clk
      - 560 ps
      - 690 ps
-     - not yet written
-     - not yet written
+     - setup -120.0 ps (ms_valid); output 971.2 ps (ms_ready)
+     - setup -71.4 ps; output 618.6 ps
    * - ``nb_*`` (neighbour info)
      - core_clk
      - 500 ps
      - 750 ps
-     - not yet written
-     - not yet written
+     - setup -26.6 ps (nb_data[20]); output 1,050.9 ps (nb_ready)
+     - setup -53.8 ps; output 672.9 ps
    * - ``sym_*`` (symbol feedback)
      - core_clk
      - 625 ps
      - 625 ps
-     - not yet written
-     - not yet written
+     - setup -11.9 ps (sym_data[7]); output 1,033.6 ps (sym_ready)
+     - setup +8.0 ps (sym_data[12]); output 648.8 ps
    * - ``res_*`` (results)
      - core_clk
      - 560 ps
      - 690 ps
-     - not yet written
-     - not yet written
+     - setup +14.1 ps (res_ready); output 835.2 ps (res_data[61])
+     - setup -41.0 ps; output 501.9 ps
    * - AHB-Lite slave
      - hclk
      - 1.25 ns
      - 1.25 ns
-     - not yet written
-     - not yet written
+     - setup 369.7 ps (hready); output 363.2 ps (hrdata[2])
+     - setup 197.7 ps; output 192.4 ps
 
-The model columns are to hold the worst input setup and output delay that the Liberty views give, measured from the clock pin. The views have not yet been written from a routed database of this revision, so the columns are empty. The scan ports leave a fifth of the period to the tester (0.25 ns in functional mode, 2 ns in shift).
+The model columns give each interface's worst input setup and worst output delay in the base's Liberty views at SS and FF, measured from the block's clock pin, so they include the insertion delay (mean 505.2 ps at SS and 314.2 ps at FF in r25); outputs are read at 5.76 fF, the table point nearest the 5 fF load. A negative setup lets the data arrive after the clock edge at the pin. They come from run r25, the base as the committed flow rebuilds it (``make views`` on the parasitics of the sign-off's extraction); r21's and r24m's views were written and passed their check, but their figures were not read before those databases were lost with the build folder. The masking revision has no views from a layout that keeps the base's clock wires. The paths through the SRAMs rest on their typical-only views, so these figures are estimates. The scan ports leave a fifth of the period to the tester (0.25 ns in functional mode, 2 ns in shift).
 
 Scan
 ----
 
-Eight chains run from scan_in[k] to scan_out[k], 3,369 flops each in the base revision (run r08). ASAP7's scan flop has only an inverted output, so every chain inverts. Chain 7 starts with the hclk flops and passes to the core_clk flops through a lockup latch. The masking revision's eight new flops are to join the chains, which must stay within one flop of each other.
+Eight chains run from scan_in[k] to scan_out[k], 3,369 flops each in the base revision (run r21) and 3,370 each in the masking revision, whose eight new flops are spread one to a chain (run r24m, ``make eco-check``). ASAP7's scan flop has only an inverted output, so every chain inverts. Chain 7 starts with the hclk flops and passes to the core_clk flops through a lockup latch.
 
 Power
 -----
 
-Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 2.0 um straps in pairs every 6.0 um. Over each SRAM, M5 straps in pairs every 1.35 um (from run r17; 2.7 um before), with M6 and M7 straps, join the SRAM's M4 supply bars to the mesh. The chip feeds the block from bumps, modelled as 16 um pads on M9 at a 50 um pitch for each rail. The LEF abstract gives each rail's supply pins as 16 um squares on M9 under those pads.
+Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 2.0 um straps in pairs every 6.0 um. Over each SRAM, M5 straps in pairs every 1.35 um, with M6 and M7 straps, join the SRAM's M4 supply bars to the mesh. The chip feeds the block from bumps, modelled as 16 um pads on M9 at a 50 um pitch for each rail. The LEF abstract gives each rail's supply pins as 16 um squares on M9 under those pads.
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +155,20 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
    * - Rail
      - Pads
      - Static drop limit inside the block
-     - Measured, final database
+     - Base, run r21
+     - Masking revision, run r24m
    * - VDD
      - 24
      - 2% of the rail
-     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L (runs r17, r19, r20 and r21; runs r13, r15 and r16 with the sparser macro grid: 2.12%, over the limit)
+     - 1.85% (12.9 mV) at bank 7 beside the inner corner of the L
+     - 1.85% (12.9 mV) at bank 7
    * - VSS
      - 24
      - 2% of the rail
-     - 1.58% (11.1 mV) (runs r17, r19, r20 and r21; r16: 1.93%)
+     - 1.58% (11.1 mV)
+     - 1.58% (11.1 mV)
 
-The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW on run r21's final database (r17 and r20: the same; r16: 108.4 mW, 78.1 mW of it the SRAMs' Liberty power plus the locked 3.5 mW each), so an estimate. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
+The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW in the base (run r21) and 108.6 mW in the masking revision (run r24m), an estimate, since the SRAMs' share rests on their typical views. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
 Reference mask (masking revision)
 ---------------------------------
@@ -205,8 +205,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner (its scan enable leaves split ahead of the ECO stage's reroute; r20: 17 SE pins over at FF), the static drop is within 2% on both rails (VDD 1.85%, VSS 1.58%), every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r24m, on r21, whole sign-off run) meets setup and hold at every corner in both modes (+4.1 ps setup at SS, +1.3 ps hold at FF), the slew and capacitance limits at every corner (r23m, before its post-route fix: three pins of one u_nbr_scan net at 324.9 ps at SS), the register clock slew and the port register skew (60.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock tree and M8/M9 layers ([frozen] passes); its static drop is within 2% (VDD 1.85%, VSS 1.58%), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending lists of the sign-off hold each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision (run r24m) meets setup and hold at every corner in both modes (+4.1 ps setup at SS, +1.3 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew and the port register skew (60.9 ps at SS against 62.5 ps), and keeps the base's pins, outline, clock cells and M8/M9 layers ([frozen] passes); its static drop is within 2%, and drc, lvs and routing pass; the rtl check fails on register names, its only open check. Its clock nets were routed again, against the requirement that the clock tree stay frozen after netlist freeze, and its SLVT share and signal layers were not checked. The pending lists of the sign-off hold each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The base revision's hand-off views were written from run r21's final database and its sign-off parasitics (`make views`), and their check passed. The masking revision's views were written from run r24m's final database and the parasitics of its sign-off run (`make views VIEWS_DIR=build/views_eco ...`, see runs/r24m_masking_slew_fix.rst), and their check passed.
-- The masking revision's layout r24m starts from run r21's database. Its ECO stage added 535 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, its post-route fix resized one driver, and 9 existing instances moved (run r24m, `make eco-check`'s commands). Its sign-off freezes the pins, pin order, outline, clock tree and the M8/M9 layers against that database, and `make eco-check` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells.
+- The hand-off views of the base come from run r25's final database and the parasitics of the sign-off's extraction (``make views``), and their check passes; r21's and r24m's views were written the same way and passed their check, and are not kept. The masking revision's views are written from its own final database and sign-off parasitics with ``make views VIEWS_DIR=build/views_eco ...`` (runs/r24m_masking_slew_fix.rst).
+- The masking revision's layout r24m starts from run r21's database. Its masking stage added 535 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, its post-route fix resized one driver, and 9 existing instances moved (``make eco-check``'s commands on r24m). Its sign-off freezes the pins, pin order, outline, clock tree cells and the M8/M9 layers against that database, and ``make eco-check`` compares the macro places, the M8/M9 mesh, the scan chains and the moved and added cells; its comparison of the clock wires came after r24m.

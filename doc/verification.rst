@@ -104,7 +104,7 @@ Masking revision's netlist patch
 
 scripts/eco_patch.py compares the base and the patched synthesis and writes the patch that flow/mask.tcl applies to the routed base. Synthesis of the patched RTL is not structurally stable (u_cdf, whose RTL is unchanged, came out 538 cells different), so endpoints are compared by function: both netlists are simulated on 4,096 shared random patterns at their boundaries, and every endpoint that reads a new register is patched too. A base net is reused in a new cone only where an exhaustive proof over at most 20 boundary inputs shows it equal. The patch changes 23 endpoints (the eight bank read enables, six lane valid inputs, u_rank's side_en[0], reg_ack and reg_rdata[0] to [6]) with 182 gates and 8 flops.
 
-The patched database before routing was compared with the patched synthesis by a scratch Yosys miter proved with ABC's iprove (register correspondence by name, scan_en at 0): all 30,381 endpoints were proved equal, with and without the stage's repair. The same miter failed on a copy with one gate's inputs swapped and on the base netlist. The scratch scripts are not kept, since the sign-off's equiv check of the revision takes their place. The revision's stage has not yet been run through detailed routing, so its sign-off (signoff/mvr_eco.toml: equiv, rtl, frozen, goals) has not run.
+The patched database before routing was compared with the patched synthesis by a scratch Yosys miter proved with ABC's iprove (register correspondence by name, scan_en at 0): all 30,381 endpoints were proved equal, with and without the stage's repair. The same miter failed on a copy with one gate's inputs swapped and on the base netlist. The scratch scripts are not kept, since the sign-off's equiv check of the revision takes their place. The revision's sign-off (signoff/mvr_eco.toml) has since run on its final netlist: equiv and gatesim pass there (run r24m).
 
 What was not run
 ----------------
