@@ -30,7 +30,7 @@ One column for each revision. Base figures come from run r21 (RTL of commit 4d2c
 
 Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The base's whole sign-off run on r21 ended SIGNOFF OPEN with rtl, the naming fault, as its only open check (signoff/pending, runs/r21_eco_se_split.rst); its own checks pass. The masking revision's whole sign-off run on r24m also ended SIGNOFF OPEN with rtl alone open (runs/r24m_masking_slew_fix.rst), but r24m does not keep the base's clock tree: its masking stage and its post-route fix took the wire of every net but the supplies and routed the block again, so only the tree's cells and places are the base's. The sign-off's frozen check compares cells, places and sinks and cannot see wires, so the miss is not on the sign-off's pending list, where a row with no failing check under it would fail the run; the design review lists it (W8).
 
-The committed flow keeps the base's clock wires in the masking revision, but no layout has been finished with it. Run r25m (runs/r25m_masking_clock_kept.rst), on run r25, the base as the committed flow rebuilds it from a clean checkout (runs/r25_base_clean_rebuild.rst, a layout of its own; its own checks pass and its whole sign-off has not been run), tried three detailed routes among the kept wires: the router rips up a kept wire without a guide and routes it again inside guides of its own (235 clock nets broken), and with the kept wires given to it as FIXED copies it still finds seven trunk nets unconnected; each time it stops after its first iteration on DRT-0206. So `make mask-eco`, and the masking half of `make signoff`, stop there, and the revision's latest layout with a whole sign-off is r24m, whose clock tree was routed again.
+The committed flow keeps the base's clock wires in the masking revision, but no layout has been finished with it. Run r25m (runs/r25m_masking_clock_kept.rst), on run r25, the base as the committed flow rebuilds it from a clean checkout (runs/r25_base_clean_rebuild.rst, a layout of its own; its own checks pass and its whole sign-off has not been run), tried three detailed routes among the kept wires, none past its first iteration: the first ran out of memory beside another run; in the second the router ripped up kept wires without a guide and routed them again inside guides of its own, and stopped on DRT-0206 with 235 clock nets broken; in the third, with the kept wires given to it as FIXED copies, it stopped on DRT-0206 with seven trunk nets unconnected. So `make mask-eco`, and the masking half of `make signoff`, stop there, and the revision's latest layout with a whole sign-off is r24m, whose clock tree was routed again.
 
 The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) goes onto the base's routed database in the masking stage (flow/mask.tcl), which routes every signal net again and keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl); the base's detailed route and timing scripts follow (flow/eco_route.tcl, flow/eco_timing.tcl). The post-route electrical fix (flow/eco_fix.tcl) resizes the drivers of nets near the slew limit and routes the block again with the same kept clock wires; with no such net it takes its input. It ran, before the clock wires were kept, at commit 2e18314 (run r24m). The revision's sign-off runs from the patched copy (`signoff run signoff/mvr_eco.toml`), with `make eco-check` (macros, M8/M9 mesh, chains, moved and added cells and every clock net's wires against the base), the floorplan and scan check and the clock report on its final database.
 
