@@ -99,7 +99,8 @@ but the first iteration still ends with four times the base's violations, and th
 DRT-0206. The seven nets are kept nets with FIXED copies (three of them checked on the stage's database: each is on the walk
 of flow/clock_wires.tcl, with its wire and no guide), all of them trunk nets driven by a BUFx12 of a gated clock's
 subtree; the router lists every shape of each as not reached from its driver. Why the router, which does not rip
-them up, sees them unconnected was not found.
+them up, sees them unconnected was not found; 93 of the 4,422 kept wires have a SHORT path, and none of four of the
+seven looked up is among them.
 
 What it decided
 ---------------
