@@ -78,10 +78,12 @@ flow/clock_wires.tcl, called by flow/eco_route.tcl, commit 65a3852). The copy le
 via colours, which carry no shape; on r25m's database all 4,422 copies have the same shapes as the kept wires.
 The attempt ran as a probe: a scratch session outside the repository rewrote each kept wire in place as its FIXED
 copy, with the same decoding and encoding, and wrote a copy of the stage's database; flow/eco_route.tcl of commit
-f8ca291 with ECO_KEEP_CLOCKS=1 then routed it, 14 threads, 24 minutes, 32.3 GB peak. The committed procedures,
-which also set the kept wires aside and put them back, have not been run::
+f8ca291 with ECO_KEEP_CLOCKS=1 then routed it, 14 threads, 24 minutes, 32.3 GB peak. The committed procedures
+(``make build/eco/flow/11_eco_route.odb`` at commit 65a3852, which also set the kept wires aside) ran afterwards and
+gave the same counts, the same seven nets and the same stop, so the wires were not put back::
 
    mask: 4422 clock nets keep their wires
+   mask: 4422 kept clock wires given to the router as FIXED copies
        Completing 20% with 47258 violations.         (attempt 2: 138,637; the base's ECO route: 12,020)
        Completing 50% with 95979 violations.         (248,112; 25,318)
        Completing 100% with 184277 violations.       (432,106; 46,380)
