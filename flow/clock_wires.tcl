@@ -160,6 +160,16 @@ proc check_clock_net_cells {block cells stage} {
 # the copy is destroyed and the kept wire put back, unchanged in every opcode. Returns a dict from net name to the
 # kept wire.
 proc fixed_copy_ops {wire} {
+    # The decoder gives a patch rectangle's offsets only through reference arguments, which the Tcl interface cannot
+    # pass, so they are read from the encoded stream: a RECT entry (opcode 14 under the mask 0x1f) holds the first
+    # offset, and the next three entries the others.
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                               [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+        }
+    }
     set dec [odb::new_dbWireDecoder]
     $dec begin $wire
     set ops {}
@@ -174,7 +184,14 @@ proc fixed_copy_ops {wire} {
             5 { lappend ops [list pointx [$dec getJunctionId] {*}[$dec getPoint_ext]] }
             6 { lappend ops [list via [$dec getJunctionId] [$dec getVia]] }
             7 { lappend ops [list techvia [$dec getJunctionId] [$dec getTechVia]] }
-            8 { lappend ops [list rect {*}[$dec getRect]] }
+            8 {
+                if {![llength $rects]} {
+                    odb::delete_dbWireDecoder $dec
+                    error "clock_wires: the wire of [[$wire getNet] getName] has more patches than RECT entries"
+                }
+                set rects [lassign $rects rect]
+                lappend ops [list rect {*}$rect]
+            }
             9 { lappend ops [list iterm [$dec getITerm]] }
             10 { lappend ops [list bterm [$dec getBTerm]] }
             12 break
@@ -185,6 +202,9 @@ proc fixed_copy_ops {wire} {
         }
     }
     odb::delete_dbWireDecoder $dec
+    if {[llength $rects]} {
+        error "clock_wires: the wire of [[$wire getNet] getName] has [llength $rects] RECT entries left undecoded"
+    }
     return $ops
 }
 

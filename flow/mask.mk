@@ -46,10 +46,20 @@ $(MASK_DIR)/patch.tcl: $(MASK_DIR)/base.json $(MASK_DIR)/mask.json scripts/eco_p
 mask-patch: $(MASK_DIR)/patch.tcl
 
 # ECO ON THE ROUTED BASE
-# The patch goes onto the base after its own post-route stage, and the whole block is routed again. The router
-# takes every core but one, as in the base.
+# The base's wires are extracted in a session of their own (flow/mask_spef.tcl), so that the masking stage keeps the
+# clock wires as the router wrote them.
+$(MASK_DIR)/eco/start.spef: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/mask_spef.tcl constraints/mvr.sdc)
+	@mkdir -p $(MASK_DIR)/logs
+	@echo "flow: mask start.spef"
+	@/usr/bin/time -f "start.spef %e s" -o $(MASK_DIR)/logs/start_spef.time \
+	    openroad -no_init -exit -threads 4 flow/mask_spef.tcl > $(MASK_DIR)/logs/start_spef.log 2>&1 \
+	    || (tail -40 $(MASK_DIR)/logs/start_spef.log; exit 1)
+	@cat $(MASK_DIR)/logs/start_spef.time
+
+# The patch goes onto the base after its own post-route stage; every signal net and the clock leaves that gain a flop
+# are routed again. The router takes every core but one, as in the base.
 $(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/mask.tcl flow/se_split.tcl \
-                                           flow/clock_wires.tcl constraints/mvr.sdc) \
+                                           flow/clock_wires.tcl constraints/mvr.sdc $(MASK_DIR)/eco/start.spef) \
                                $(MASK_DIR)/patch.tcl
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask 11_eco_groute"

@@ -11,13 +11,19 @@ set block [ord::get_db_block]
 
 # PARASITICS OF THE BASE WIRES
 # The base's wires are extracted; the nets that the patch makes or changes are estimated before the repair (see
-# REPAIR). A trial run can leave out the repair, and with it this extraction.
+# REPAIR). A trial run can leave out the repair, and with it the extracted file.
+#
+# The extraction runs in a session of its own (flow/mask_spef.tcl), which writes no database. It rewrites every
+# wire in memory as an ordered tree without the router's patches (see flow/eco_route.tcl), and this stage keeps the
+# base's clock wires: extracted here, in run r25m, they went to the detailed route as ordered trees, whose paths
+# climb and then fall through vias, and the router's reader, which takes a via's new layer from the layer that its
+# path started on, put seven trunk nets' segments on the wrong layers and found them unconnected (DRT-0206).
 set repair [expr {![info exists ::env(MASK_NO_REPAIR)]}]
 file mkdir build/eco/flow/eco build/eco/flow/reports
-define_process_corner -ext_model_index 0 X
 if {$repair} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef build/eco/flow/eco/start.spef
+    if {![file exists build/eco/flow/eco/start.spef]} {
+        error "mask: build/eco/flow/eco/start.spef is missing (flow/mask_spef.tcl writes it)"
+    }
     # The file is read into both corners (see flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
     foreach corner {slow fast} {
         read_spef -corner $corner build/eco/flow/eco/start.spef

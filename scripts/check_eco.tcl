@@ -162,7 +162,8 @@ proc wire_shapes {net} {
     # The decoder gives a patch's offsets only through reference arguments, so the encoded stream is compared too.
     # Layer, via and rule ids are the technology's, the same in both databases.
     set encoded {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
+    # length is the number of entries; count, the number of shapes, would stop part of the way.
+    for {set index 0} {$index < [$wire length]} {incr index} {
         lappend encoded "[$wire getOpcode $index]:[$wire getData $index]"
     }
     lappend shapes "encoded [join $encoded { }]"
