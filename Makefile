@@ -54,7 +54,8 @@ signoff-base: final
 # copy, and beside it the check of what [frozen] cannot name, the floorplan and scan targets, and the scan shift and
 # reset checks on its netlist; then its clock report on the sign-off's parasitics.
 MASK_FINAL_DIR := build/eco/flow/final
-MASK_SIGNOFF_DIR := $(ECO_SRC)/build/signoff/mvr_eco
+# Recursive, since ECO_SRC is set further down.
+MASK_SIGNOFF_DIR = $(ECO_SRC)/build/signoff/mvr_eco
 signoff-eco: mask-final eco-src
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \

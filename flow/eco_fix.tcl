@@ -7,7 +7,10 @@
 # masking stage (flow/mask.tcl), and the clock nets keep their wires; the detailed route and the timing run in
 # sessions of their own (flow/eco_route.tcl, flow/eco_timing.tcl), as after that stage.
 #
-# The masking revision needs it: its whole reroute lengthened one untouched u_nbr_scan net, driven by an SLVT BUFx2
+# The stage is not part of the build (flow/mask.mk): run r26m, which keeps the base's clock wires, left no pin over
+# the threshold (this stage ran there and found nothing to fix). It ran in the build at commit 2e18314 (run r24m).
+#
+# The masking revision needed it then: its whole reroute lengthened one untouched u_nbr_scan net, driven by an SLVT BUFx2
 # with ten loads, to 324.9 ps of slew at SS (run r23m), against 228.0 ps on the base's route and 252 ps on its own
 # guides. The stage's own extraction (flow/eco_route.tcl) read the same 324.9 ps as the sign-off. A threshold swap
 # cannot speed an SLVT driver. Routing only the resized cells' nets among the kept wires failed on r23m's database
@@ -17,7 +20,7 @@
 # for the new route's differences.
 #
 # With no pin over the threshold the stage writes its input unchanged and prints "nothing to fix", and the make
-# rule takes the input as the revision's database. The stage fails on a driver that it cannot resize (no stronger
+# rules of commit 2e18314 take the input as the revision's database. The stage fails on a driver that it cannot resize (no stronger
 # cell of its function), on a limit other than the libraries' 320 ps, or if a cell other than the resized ones moves.
 #
 # Environment: ECO_TAG (eco or mask), ECO_IN (the database of flow/eco_timing.tcl), ECO_SPEF (its extracted

@@ -92,57 +92,22 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.t
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log
 
-# POST-ROUTE ELECTRICAL FIX
-# Drivers of nets over 95% of the slew limit, or over the capacitance limit, on the routed wires are resized, and the
-# block is routed again, globally (flow/eco_fix.tcl), in detail (flow/eco_route.tcl) and timed with the Vt swaps
-# (flow/eco_timing.tcl), in a folder of its own. With nothing to fix, each of the three stages takes its input.
-MASK_FIX := $(MASK_DIR)/fix
-mask_nothing_to_fix = grep -q '^mask 11_eco_fix: nothing to fix' $(MASK_FIX)/logs/11_eco_fix_groute.log
-
-# The SPEF file that the stage reads comes with 11_eco.odb's input and is not stamped: named as a prerequisite, it
-# was taken for an intermediate file and deleted after the run.
-$(MASK_FIX)/11_eco_fix_groute.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl \
-                                               flow/wire_patches.tcl flow/eco_fix.tcl constraints/mvr.sdc)
-	@mkdir -p $(MASK_FIX)/logs $(MASK_FIX)/reports
-	@echo "flow: mask 11_eco_fix_groute"
-	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_SPEF=$(MASK_DIR)/eco/11_eco.spef \
-	    ECO_OUT=$@ ECO_DIR=$(MASK_FIX) /usr/bin/time -f "11_eco_fix_groute %e s" \
-	    -o $(MASK_FIX)/logs/11_eco_fix_groute.time \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_fix.tcl > $(MASK_FIX)/logs/11_eco_fix_groute.log 2>&1 \
-	    || (tail -40 $(MASK_FIX)/logs/11_eco_fix_groute.log; exit 1)
-	@cat $(MASK_FIX)/logs/11_eco_fix_groute.time
-	@grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix_groute.log
-
-$(MASK_FIX)/11_eco_fix_route.odb: $(call stamp,$(MASK_FIX)/11_eco_fix_groute.odb flow/corners.tcl flow/eco_route.tcl \
-                                              flow/pin_access.tcl flow/clock_wires.tcl constraints/mvr.sdc)
-	@echo "flow: mask 11_eco_fix_route"
-	@if $(mask_nothing_to_fix); then cp $(MASK_FIX)/11_eco_fix_groute.odb $@; echo "mask 11_eco_fix_route: nothing to fix, input taken"; else \
-	    OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_KEEP_CLOCKS=1 ECO_IN=$(MASK_FIX)/11_eco_fix_groute.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
-	    /usr/bin/time -f "11_eco_fix_route %e s" -o $(MASK_FIX)/logs/11_eco_fix_route.time \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_route.tcl > $(MASK_FIX)/logs/11_eco_fix_route.log 2>&1 \
-	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix_route.log; exit 1; }; \
-	    cat $(MASK_FIX)/logs/11_eco_fix_route.time; grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix_route.log; fi
-
-$(MASK_DIR)/11_eco_fix.odb: $(call stamp,$(MASK_FIX)/11_eco_fix_route.odb flow/corners.tcl flow/rvt.tcl \
-                                         flow/eco_timing.tcl flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
-	@echo "flow: mask 11_eco_fix"
-	@if $(mask_nothing_to_fix); then cp $(MASK_FIX)/11_eco_fix_route.odb $@; echo "mask 11_eco_fix: nothing to fix, input taken"; else \
-	    ECO_TAG=mask ECO_IN=$(MASK_FIX)/11_eco_fix_route.odb ECO_OUT=$@ ECO_DIR=$(MASK_FIX) \
-	    /usr/bin/time -f "11_eco_fix %e s" -o $(MASK_FIX)/logs/11_eco_fix.time \
-	    openroad -no_init -exit -threads 8 flow/eco_timing.tcl > $(MASK_FIX)/logs/11_eco_fix.log 2>&1 \
-	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix.log; exit 1; }; \
-	    cat $(MASK_FIX)/logs/11_eco_fix.time; grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix.log; fi
+# POST-ROUTE ELECTRICAL FIX, NOT IN THE BUILD
+# flow/eco_fix.tcl resizes the drivers of nets over 95% of the slew limit, or over the capacitance limit, on the
+# routed wires and routes the block again among the kept clock wires. The revision's layout (run r26m) has no such
+# net on its routed wires, so the stage is not part of the build; it stays in the tree, and ran at commit 2e18314
+# (run r24m).
 
 .PHONY: mask-eco
-mask-eco: $(MASK_DIR)/11_eco_fix.odb
+mask-eco: $(MASK_DIR)/11_eco.odb
 
 # FINAL VIEWS AND GDS
 MASK_FINAL := $(MASK_DIR)/final
 
-$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco_fix.odb flow/corners.tcl flow/final.tcl)
+$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask final"
-	@FINAL_INPUT=$(MASK_DIR)/11_eco_fix.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
+	@FINAL_INPUT=$(MASK_DIR)/11_eco.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
 	    -o $(MASK_DIR)/logs/10_final.time $(OPENROAD) flow/final.tcl > $(MASK_DIR)/logs/10_final.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/10_final.log; exit 1)
 	@cat $(MASK_DIR)/logs/10_final.time
