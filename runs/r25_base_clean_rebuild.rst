@@ -99,6 +99,30 @@ What it decided
   minutes, with no router marker and timing met on the stage's own extraction.
 - The rebuild is a layout of its own, not r21's; the masking revision r25m is built on it, and its whole sign-off
   judges r25m against r25 ([frozen], ``make eco-check``).
-- r25's own whole sign-off is still to be run.
+- r25's whole sign-off ran later and was stopped before its end (below).
+
+Sign-off run (stopped)
+----------------------
+
+``make -o build/flow/11_eco.odb -o build/flow/final/mvr.odb -o build/flow/final/mvr.gds -o
+build/flow/reports/10_final_layout.png SIGNOFF_JOBS=6 signoff-base`` ran ``signoff run signoff/mvr.toml -j 6
+--record`` on r25's final database beside the masking revision's sign-off (run r26m). Its own checks, run by a
+second make that gets none of the first one's -o options, found the base's ECO route older than
+flow/eco_route.tcl (changed after r25 only in the kept-clock branch, which the base does not take) and started
+that route again; it was stopped before it wrote a database (it rewrote the route's log). A memory watch outside
+the repository stopped the sign-off run 77 minutes in, during its timing audit, when the machine had under 2.5 GB
+left, so the run has no verdict, no report and no record (runs/signoff.csv stays r21's). The checks that had
+reported::
+
+   PASS  lock, size, design, bench (15 of 15), structure, coverage, equiv, gatesim (22 of 22), mutants, crossings,
+         lvs (7 of 7), drc (3 of 3), grid, power, placement, ir, electrical (13 of 13), parasitics, corners, macros
+   OPEN  rtl          4 of 6 items passed (4,191 of 26,441 registers and 256 macro inputs, the naming fault)
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000275 ns (at least 0), g_lane[5].u_lane/g_context[13].u_entry.costs[8]$_DFF_P_/QN to g_lane[5].u_lane/look_comp_sum[0][8]$_DFF_P_/D; 1 of 55999 endpoints miss, by 0.000275 ns in all
+         fail hold/shift/FF: the same path, 1 of 56000 endpoints
+
+So the committed flow's base misses hold at FF by 0.3 ps on one endpoint on the sign-off's parasitics, where the
+stage's own extraction read +2.2 ps; r21, the base with a whole sign-off, met hold (+1.2 ps at FF). The design
+review lists it (W9). Not reached before the stop: the timing audit and the checks after it.
 
 .. image:: img/r25_final_layout.png

@@ -316,12 +316,12 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; sign-off drc and lvs pass
      - 178,341 cells (sign-off)
      - 25,987 (sign-off)
-   * - r25 (base rebuilt from an empty build folder by the committed flow; own checks, clock report and views, no whole sign-off)
+   * - r25 (base rebuilt from an empty build folder by the committed flow; own checks, clock report and views; sign-off run stopped before its end)
      - 4d2cbfe RTL, f8ca291 flow
-     - final database in 2 h 38 min; floorplan and scan check, reset check, scan shift and clock report pass; a layout of its own, not r21's (the ECO stage changed 4,383 cells against r21's 4,416)
+     - final database in 2 h 38 min; floorplan and scan check, reset check, scan shift and clock report pass; a layout of its own, not r21's (the ECO stage changed 4,383 cells against r21's 4,416); sign-off stopped for memory in its timing audit: slack fails on one FF hold endpoint, rtl open, 20 other checks pass (lvs and drc among them)
      - +11.9 (stage 11)
      - 0
-     - +2.2 at FF, +16.6 at SS (stage 11)
+     - -0.3 at FF on 1 endpoint (sign-off); +2.2 at FF, +16.6 at SS (stage 11)
      - 0 (stage 8)
      - 0 router markers, no unrouted net (stage 11)
      - 177,848 logic cells routed (285 in RVT)
@@ -336,3 +336,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - route stopped after its first iteration (DRT-0206)
      - not finished
      - not finished
+   * - r26m (masking revision on r25 with the base's clock wires kept; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, e82b44a flow (base's extraction in a session of its own)
+     - routed in 18 iterations with no marker; 4,419 of 4,427 clock nets keep r25's wire (8 leaves excepted); own checks and clock report pass; post-route fix found nothing; sign-off SIGNOFF FAIL (25 passed; failed routing, lvs; open rtl): lvs fails on 2 shorts between kept clock wires and new signal wires on M2
+     - +10.7 (sign-off)
+     - 0
+     - +5.3 at FF, +12.6 at TT, +17.9 at SS (sign-off)
+     - 0 (stage)
+     - 0 router markers, no unrouted net; drc passes, lvs 2 shorts
+     - 178,352 logic cells (own check)
+     - 25,985 (sign-off)
