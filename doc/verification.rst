@@ -106,6 +106,24 @@ scripts/eco_patch.py compares the base and the patched synthesis and writes the 
 
 The patched database before routing was compared with the patched synthesis by a scratch Yosys miter proved with ABC's iprove (register correspondence by name, scan_en at 0): all 30,381 endpoints were proved equal, with and without the stage's repair. The same miter failed on a copy with one gate's inputs swapped and on the base netlist. The scratch scripts are not kept, since the sign-off's equiv check of the revision takes their place. The revision's sign-off (signoff/mvr_eco.toml) has since run on its final netlist: equiv and gatesim pass there (run r24m).
 
+Masking revision's clock wires
+------------------------------
+
+``make eco-check`` (scripts/check_eco.tcl) finds every core_clk and hclk net of each database from the register
+and macro clock pins back to a port, and compares each net of the base with the revision's: its sinks, its
+decoded shapes and its whole encoded stream, which holds the patch rectangles' offsets. Leaves with a flop whose
+name the base lacks are excepted and listed. The check failed as it must on r25's stage 9 against its ECO output
+(4,194 of 4,412 clock nets changed) and on a copy of r25's post-route database with one clock net routed again
+(``make eco-check-clock-test``, run again after commit e82b44a: clknet_0_core_clk_centroid6727 changed, 94 shapes
+in the base, 4 now). On r26m against r25 it passed: 4,419 nets with the same wire, 8 leaves excepted.
+
+Weaknesses: until commit e82b44a the encoded stream was compared only up to ``dbWire count``, the number of
+shapes, not the number of entries, so patch offsets late in a wire were not compared. A leaf whose flop was only
+renamed by the patched synthesis is excepted like a leaf that gained a flop, although the masking stage keeps its
+wire; in r26m three such leaves (clknet_leaf_497, _245 and _29 of core_clk_centroid6727_regs) were not compared.
+The check does not look for shorts between the kept clock wires and the new signal wires; the sign-off's lvs found
+two in r26m (runs/r26m_masking_clock_kept.rst).
+
 What was not run
 ----------------
 
