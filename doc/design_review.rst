@@ -226,7 +226,7 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
    * - W8
      - The masking stage and its post-route fix took the wire of every net but the supplies, so the masking revision r24m has the base's clock cells and places but none of its clock wires, against the requirement that the clock tree stay frozen after netlist freeze; the sign-off's frozen check compares cells, places and sinks and passed. Found by reading the stage against the requirements, after r24m.
      - high
-     - The stage keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl, flow/mask.tcl), takes the kept wires off their nets for the global route so that it counts their demand, and gives them to the detailed router as FIXED copies, which it never rips up (flow/eco_route.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl, commit e82b44a): extracted in the stage itself they became ordered trees, which the router's reader put partly on wrong layers (DRT-0206 in r25m). ``make eco-check`` compares every clock net's wire with the base. Open: in r26m the router laid two signal wires over kept clock wires on M2, beside cells that the revision added there, and reported no marker; its own checker (drt::check_drc) finds both shorts on the final database, and the sign-off fails lvs on them. Next: a check of the routed revision with that checker around the added and moved cells, and a detailed route of the signal nets it names among the kept wires, as a scripted stage.
+     - The stage keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl, flow/mask.tcl), takes the kept wires off their nets for the global route so that it counts their demand, and gives them to the detailed router as FIXED copies, which it never rips up (flow/eco_route.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl, commit e82b44a): extracted in the stage itself they became ordered trees, which the router's reader put partly on wrong layers (DRT-0206 in r25m). ``make eco-check`` compares every clock net's wire with the base. Open: in r26m the router laid two signal wires over kept clock wires on M2, beside cells that the revision added there, and reported no marker; its own checker (drt::check_drc) finds both shorts on the final database, and the sign-off fails lvs on them. A probe that routed the three named signal nets again among the FIXED kept wires laid net6447 on the same kept M2 segment again (runs/r26m_masking_clock_kept.rst), so routing them again is not enough. Next: find why the router loses those kept segments, then a scripted check of the routed revision with its checker and a route of the nets it names.
      - ``make eco-check`` fails on a whole reroute (r25's stage 9 against its ECO stage's output: 4,194 of 4,412 clock nets changed) and on one clock net rerouted (``make eco-check-test``). r25m: the detailed route stopped on DRT-0206 (235, then 7 kept nets broken). r26m: routed with no marker, 4,419 of r25's 4,427 clock nets with the same wire and 8 leaves excepted (5 routed again for new flops, 3 with renamed registers kept but not compared); its sign-off fails lvs on the two shorts (runs/r26m_masking_clock_kept.rst).
    * - W9
      - The base as the committed flow rebuilds it (r25) misses hold at FF by 0.3 ps on one endpoint (g_lane[5].u_lane/look_comp_sum[0][8], from costs[8] of context 13), in both modes, in a sign-off run that was stopped for memory before its last checks; the stage's own extraction read +2.2 ps. r21, the base with a whole sign-off, met hold (+1.2 ps at FF).

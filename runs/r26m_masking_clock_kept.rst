@@ -267,6 +267,28 @@ Excerpts::
 The three failing items are kept clock wires of the base against signal wires of the revision. They are now on
 the pending list (signoff/pending: mvr_eco:lvs, mvr_eco:routing), with the base's hold miss of run r25 (mvr:slack).
 
+A probe of the mend
+-------------------
+
+A scratch session outside the repository read r26m's timing-session database, took the wires of the three signal
+nets named by the sign-off, cleared the stored pin access (as flow/eco_route.tcl does), gave all 4,427 clock wires
+to the router as FIXED copies and routed in detail, then put the clock wires back and ran the router's checker on
+a box around each of the three places (8 threads). A first try without clearing the stored pin access stopped in
+its first iteration on DRT-1231 at an untouched pin (u_regs/win_wdata[179]/D); in the second its net
+(u_regs/_0589_) was unrouted too. The second route ended with no marker after 2,256 s, but the checker still
+finds::
+
+   violation type: Short  srcs: net:net6447 net:clknet_leaf_565_core_clk_centroid6727_regs
+       bbox = (79.0510, 63.7560) - (79.4210, 63.7740) on Layer M2
+   violation type: Corner Spacing  srcs: net:VSS net:clknet_leaf_6_u_cdf\/u_snap3\/capture_clk
+       bbox = (244.4250, 15.1370) - (244.4400, 15.1510) on Layer M3
+
+So the router routed net6447 over the same kept M2 segment again: it does not see that segment of
+clknet_leaf_565 while it routes, whether the route is whole or of three nets. The short at u_snap3 and the M4
+corner spacing are gone, and a corner spacing between that clock wire and the VSS rail appears. Routing the named
+nets again is therefore not enough; why the router loses those kept segments is the next question (the wire of
+clknet_leaf_565 between x = 79.05 and 79.64 um at y = 63.765 um, read as the router's reader reads it).
+
 What it decided
 ---------------
 
@@ -275,7 +297,7 @@ What it decided
   own checks pass.
 - It is not signed off: the router laid two signal wires over kept clock segments on M2 beside cells that the
   revision added there, and one at corner spacing on M4, and did not report them; the sign-off's lvs and routing
-  checks and the router's own checker find them. Next: a scripted check of the routed revision with the router's
-  checker in tiles around the added and moved cells, and a detailed route of the signal nets that it names among
-  the FIXED kept wires, then the sign-off again.
+  checks and the router's own checker find them. A probe that routed the named signal nets again among
+  the FIXED kept wires laid net6447 on the same kept segment again, so the next step is to find why the router
+  loses those kept segments, then a scripted check and route, then the sign-off again.
 - The post-route electrical fix is not needed on this layout and leaves the build (commit 1158384).
