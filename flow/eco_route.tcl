@@ -32,11 +32,12 @@ file mkdir $dir/reports $dir/eco
 
 # Every signal and clock net must come with a guide and without a wire. With ECO_KEEP_CLOCKS set (the masking
 # revision, flow/clock_wires.tcl), a clock net may instead keep its wire and have no guide: the router routes every
-# other net among those wires, which it sees as FIXED copies (FIXED COPIES in flow/clock_wires.tcl).
+# other net among those wires, which it sees as special nets (flow/clock_special.tcl).
 set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS)}]
 set clock_names {}
 if {$keep_clocks} {
     source flow/clock_wires.tcl
+    source flow/clock_special.tcl
     set clock_names [clock_nets $block]
 }
 set unguided {}
@@ -77,8 +78,9 @@ if {$stored > 0} {
 puts "$tag: stored pin access cleared on $cleared instances"
 
 if {$keep_clocks} {
-    set originals [fixed_copies $kept_nets]
-    puts "$tag: [dict size $originals] kept clock wires given to the router as FIXED copies"
+    set originals [special_copies $kept_nets]
+    puts "$tag: [dict size $originals] kept clock wires given to the router as special nets\
+          ($::clock_special_shapes shapes)"
 }
 set route_start [clock seconds]
 detailed_route -output_drc $dir/reports/11_eco_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -71,7 +71,8 @@ $(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.
 
 # The detailed route in a session of its own, with the base's script, among the kept clock wires.
 $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/corners.tcl flow/eco_route.tcl \
-                                           flow/pin_access.tcl flow/clock_wires.tcl constraints/mvr.sdc)
+                                           flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl \
+                                           constraints/mvr.sdc)
 	@echo "flow: mask 11_eco_route"
 	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_KEEP_CLOCKS=1 ECO_IN=$(MASK_DIR)/11_eco_groute.odb \
 	    ECO_OUT=$(MASK_DIR)/11_eco_route.odb ECO_DIR=$(MASK_DIR) /usr/bin/time -f "11_eco_route %e s" \

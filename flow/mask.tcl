@@ -597,7 +597,7 @@ count_moved repair
 # Every signal net and the clock leaves that gain a new flop are routed again, globally and in detail, for the
 # reasons given in the base's post-route stage. The other clock nets keep their wires (FROZEN CLOCK TREE). For the
 # global route those wires are taken off their nets, so that the router routes the clock nets too and counts their
-# demand, and put back afterwards; the detailed route sees them as FIXED copies (flow/clock_wires.tcl).
+# demand, and put back afterwards; the detailed route sees them as special nets (flow/clock_special.tcl).
 proc add_nets {inst} {
     global touched
     foreach term [$inst getITerms] {
