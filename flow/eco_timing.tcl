@@ -4,8 +4,8 @@
 # database. It runs no extraction, so the wires stay as the router wrote them; the router's patches are counted on
 # reading and before writing, and the stage fails if the count is zero or has changed (flow/wire_patches.tcl).
 #
-# Environment: ECO_TAG (eco or mask), ECO_IN (the routed database), ECO_OUT (the stage's database) and ECO_DIR (the
-# flow folder of the revision; the SPEF file is ECO_DIR/eco/11_eco.spef).
+# Environment: ECO_TAG (eco or mask), ECO_IN (the routed database), ECO_OUT (the stage's database), ECO_DIR (the
+# flow folder of the revision) and ECO_SPEF (the SPEF file of ECO_IN's wires, ECO_DIR/eco/11_eco.spef if unset).
 source flow/corners.tcl
 source flow/rvt.tcl
 source flow/wire_patches.tcl
@@ -29,8 +29,10 @@ puts "$tag: $patches router patches in the routed wires"
 
 # TIMING ON THE NEW WIRES
 # The file is read into both corners (see flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
+# ECO_SPEF names another file where a stage after the route changed the wires (flow/mask_clear.tcl).
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$dir/eco/11_eco.spef"}]
 foreach corner {slow fast} {
-    read_spef -corner $corner $dir/eco/11_eco.spef
+    read_spef -corner $corner $spef
 }
 puts "$tag: after, [corner_summary ${tag}_11_eco]"
 report_check_types -max_slew -max_capacitance -violators > $dir/reports/11_eco_electrical.txt

@@ -82,11 +82,30 @@ $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/co
 	@cat $(MASK_DIR)/logs/11_eco_route.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_route.log
 
+# The route writes its marker report and SPEF file with its database.
+$(MASK_DIR)/reports/11_eco_drc.rpt $(MASK_DIR)/eco/11_eco.spef: $(MASK_DIR)/11_eco_route.odb ;
+
+# Markers that the route left between kept clock wires and the revision's new cells, cleared by moving those cells
+# and routing their nets again (flow/mask_clear.tcl); with no marker the stage copies its inputs.
+$(MASK_DIR)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb $(MASK_DIR)/reports/11_eco_drc.rpt \
+                                           $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl flow/mask_clear.tcl \
+                                           flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl)
+	@echo "flow: mask 11_eco_clear"
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_route.odb \
+	    ECO_DRC=$(MASK_DIR)/reports/11_eco_drc.rpt ECO_SPEF_IN=$(MASK_DIR)/eco/11_eco.spef \
+	    ECO_OUT=$(MASK_DIR)/11_eco_clear.odb ECO_SPEF=$(MASK_DIR)/eco/11_eco_clear.spef ECO_DIR=$(MASK_DIR) \
+	    /usr/bin/time -f "11_eco_clear %e s" -o $(MASK_DIR)/logs/11_eco_clear.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask_clear.tcl > $(MASK_DIR)/logs/11_eco_clear.log 2>&1 \
+	    || (tail -40 $(MASK_DIR)/logs/11_eco_clear.log; exit 1)
+	@cat $(MASK_DIR)/logs/11_eco_clear.time
+	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_clear.log
+
 # Timing and Vt swaps, with the base's script.
-$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb flow/corners.tcl flow/rvt.tcl flow/eco_timing.tcl \
+$(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_clear.odb flow/corners.tcl flow/rvt.tcl flow/eco_timing.tcl \
                                      flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco"
-	@ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_route.odb ECO_OUT=$(MASK_DIR)/11_eco.odb ECO_DIR=$(MASK_DIR) \
+	@ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_clear.odb ECO_SPEF=$(MASK_DIR)/eco/11_eco_clear.spef \
+	    ECO_OUT=$(MASK_DIR)/11_eco.odb ECO_DIR=$(MASK_DIR) \
 	    /usr/bin/time -f "11_eco %e s" -o $(MASK_DIR)/logs/11_eco.time \
 	    openroad -no_init -exit -threads 8 flow/eco_timing.tcl > $(MASK_DIR)/logs/11_eco.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/11_eco.log; exit 1)

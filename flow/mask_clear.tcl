@@ -1,0 +1,305 @@
+# CLEARING THE KEPT CLOCK WIRES: A SCRIPTED ECO ON THE REVISION'S ROUTED DATABASE
+# The masking revision keeps the base's clock wires (flow/clock_wires.tcl), and its detailed route sees them as
+# special nets (flow/clock_special.tcl). A cell that the revision added may still sit under a kept clock wire so
+# that the router cannot reach its pin without touching the wire: in run r27m one marker stayed from the router's
+# fifth iteration to its last, an M2 short between the kept leaf clknet_leaf_6_u_cdf\/u_snap3\/capture_clk and the
+# output net of hold buffer u_cdf/u_snap3/hold18476, which the masking stage's repair had placed where that leaf
+# crosses the cell on M2 at two tracks and on M3 beside it.
+#
+# This stage reads the router's last marker report. Each marker must be between a kept clock net and a signal net;
+# any other marker fails the stage, which has no remedy for it. For each, the signal net's cells under the marker
+# that are on no clock net (a flop or clock cell stays under its wire) move to the nearest free place of their
+# row or a row near it whose box no kept clock shape on M1 or M2, or via between them, touches. Their nets lose
+# their wires, get guides from an incremental global route, and the block is routed in detail again with the kept
+# clock nets as special nets, as in flow/eco_route.tcl. The stage fails if the router leaves a marker. With no
+# marker it writes its input unchanged and copies the route's SPEF file.
+#
+# Environment: ECO_TAG (mask), ECO_IN (the routed database of flow/eco_route.tcl), ECO_DRC (its marker report),
+# ECO_SPEF_IN (its SPEF file), ECO_OUT (the database), ECO_SPEF (the SPEF file written), ECO_DIR (the flow folder).
+source flow/corners.tcl
+foreach name {ECO_TAG ECO_IN ECO_DRC ECO_SPEF_IN ECO_OUT ECO_SPEF ECO_DIR} {
+    if {![info exists ::env($name)]} {
+        error "mask_clear: $name is not set"
+    }
+}
+set tag $::env(ECO_TAG)
+set dir $::env(ECO_DIR)
+read_stage $::env(ECO_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/clock_wires.tcl
+source flow/clock_special.tcl
+source flow/pin_access.tcl
+
+# MARKERS
+# Each marker of the router's report is three lines: its type, its sources (net:NAME, or another kind of object)
+# and its box in um with its layer. A line of another form fails the stage.
+proc read_markers {path} {
+    set markers {}
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set marker {}
+    foreach line $lines {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set marker [dict create type $type]
+        } elseif {[regexp {^\s*srcs: (.*)$} $line -> srcs]} {
+            dict set marker srcs $srcs
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            dict set marker box [list $x1 $y1 $x2 $y2]
+            dict set marker layer $layer
+            if {![dict exists $marker type] || ![dict exists $marker srcs]} {
+                error "mask_clear: a box without a type or sources in $path"
+            }
+            lappend markers $marker
+            set marker {}
+        } else {
+            error "mask_clear: line not understood in $path: $line"
+        }
+    }
+    if {[llength $marker]} {
+        error "mask_clear: a marker without a box at the end of $path"
+    }
+    return $markers
+}
+
+if {![file exists $::env(ECO_DRC)]} {
+    error "mask_clear: no marker report $::env(ECO_DRC)"
+}
+set markers [read_markers $::env(ECO_DRC)]
+puts "$tag: [llength $markers] router markers in $::env(ECO_DRC)"
+
+# The kept clock nets are the clock nets with a wire and no guide (flow/eco_route.tcl).
+set kept {}
+set on_clock {}
+dict for {name net} [clock_nets $block] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+        dict set kept $name $net
+    }
+    foreach term [$net getITerms] {
+        dict set on_clock [[$term getInst] getName] 1
+    }
+}
+
+proc box_overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+set movers {}
+foreach marker $markers {
+    set clock ""
+    set signals {}
+    foreach src [dict get $marker srcs] {
+        if {![regexp {^net:(.+)$} $src -> name]} {
+            error "mask_clear: marker [dict get $marker type] at [dict get $marker box] has source $src, not a net"
+        }
+        if {[dict exists $kept $name]} {
+            set clock $name
+        } else {
+            lappend signals $name
+        }
+    }
+    if {$clock eq "" || [llength $signals] != 1} {
+        error "mask_clear: marker [dict get $marker type] at [dict get $marker box] on [dict get $marker layer]\
+               is not between a kept clock net and a signal net ([dict get $marker srcs])"
+    }
+    set net [$block findNet [lindex $signals 0]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        error "mask_clear: marker at [dict get $marker box]: [lindex $signals 0] is not a signal net"
+    }
+    set box {}
+    foreach value [dict get $marker box] {
+        lappend box [expr {round($value * $dbu)}]
+    }
+    set found {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[dict exists $on_clock [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        set bbox [$inst getBBox]
+        if {[box_overlaps $box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]]} {
+            lappend found [$inst getName]
+            dict set movers [$inst getName] $clock
+        }
+    }
+    if {![llength $found]} {
+        error "mask_clear: marker at [dict get $marker box] between $clock and [$net getName] has no cell of the\
+               signal net under it that is off the clock nets"
+    }
+    puts "$tag: marker [dict get $marker type] on [dict get $marker layer] at [dict get $marker box] um between\
+          $clock and [$net getName]: moving [join $found {, }]"
+}
+
+if {![dict size $movers]} {
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    file copy -force $::env(ECO_SPEF_IN) $::env(ECO_SPEF)
+    puts "$tag 11_eco_clear: nothing to clear, database and SPEF file copied unchanged"
+    exit
+}
+
+# NEW PLACES
+# The kept clock shapes on M1 and M2 and the vias between them, as boxes, for the cells' neighbourhoods.
+proc clock_boxes {kept window} {
+    set boxes {}
+    dict for {name net} $kept {
+        foreach shape [wire_shapes [$net getWire]] {
+            set args [lassign $shape kind]
+            if {$kind eq "rect"} {
+                lassign $args layer x1 y1 x2 y2
+                if {[$layer getName] ni {M1 M2}} continue
+                set box [list $x1 $y1 $x2 $y2]
+            } else {
+                lassign $args via x y
+                if {[[$via getBottomLayer] getName] ne "M1"} continue
+                set bbox [$via getBBox]
+                set box [list [expr {$x + [$bbox xMin]}] [expr {$y + [$bbox yMin]}] \
+                              [expr {$x + [$bbox xMax]}] [expr {$y + [$bbox yMax]}]]
+            }
+            if {[box_overlaps $box $window]} {
+                lappend boxes $box
+            }
+        }
+    }
+    return $boxes
+}
+
+# The fill goes, so that the cells find room; it comes back after the route.
+remove_fillers
+global_route -start_incremental
+set reach [expr {10 * $dbu}]
+set moved {}
+dict for {name clock} $movers {
+    set inst [$block findInst $name]
+    set bbox [$inst getBBox]
+    set width [expr {[$bbox xMax] - [$bbox xMin]}]
+    set height [expr {[$bbox yMax] - [$bbox yMin]}]
+    lassign [$inst getLocation] x0 y0
+    set window [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x0 + $width + $reach}] \
+                     [expr {$y0 + $height + $reach}]]
+    set others {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        set obox [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+        if {[box_overlaps $obox $window]} {
+            lappend others $obox
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        set obox [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {[box_overlaps $obox $window]} {
+            lappend others $obox
+        }
+    }
+    set clocks [clock_boxes $kept $window]
+    set candidates {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] rx ry
+        if {abs($ry - $y0) > $reach} continue
+        set rbox [$row getBBox]
+        set site [$row getSpacing]
+        set first [expr {max(0, ($x0 - $reach - $rx) / $site)}]
+        for {set x [expr {$rx + $first * $site}]} {$x + $width <= [$rbox xMax] && $x <= $x0 + $reach} {incr x $site} {
+            lappend candidates [list [expr {abs($x - $x0) + abs($ry - $y0)}] $x $ry [$row getOrient] \
+                                    [expr {[$row getSite] eq [[$inst getMaster] getSite]}]]
+        }
+    }
+    set place {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y orient same_site
+        if {!$same_site} continue
+        set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        set free 1
+        foreach obox [concat $others $clocks] {
+            if {[box_overlaps $box $obox]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            set place [list $x $y $orient]
+            break
+        }
+    }
+    if {![llength $place]} {
+        error "mask_clear: no free place clear of kept clock wires within 10 um of $name"
+    }
+    lassign $place x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend moved $name
+    puts "$tag: $name moved from $x0 $y0 to $x $y $orient (clear of $clock and every kept clock shape on M1 and M2)"
+}
+check_placement -verbose
+
+# The moved cells' nets lose their wires and get guides from the incremental global route.
+set rerouted {}
+foreach name $moved {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $kept [$net getName]]} {
+            error "mask_clear: moved cell $name is on kept clock net [$net getName]"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted [$net getName] 1
+    }
+}
+global_route -end_incremental
+puts "$tag: [dict size $rerouted] nets of the moved cells unrouted and routed again globally: [dict keys $rerouted]"
+
+# DETAILED ROUTE, as in flow/eco_route.tcl: stored pin access cleared, kept clock nets as special nets.
+set cleared [clear_pin_access $block]
+puts "$tag: stored pin access cleared on $cleared instances"
+set originals [special_copies $kept]
+puts "$tag: [dict size $originals] kept clock wires given to the router as special nets ($::clock_special_shapes shapes)"
+set route_start [clock seconds]
+detailed_route -output_drc $dir/reports/11_eco_clear_drc.rpt -verbose 1
+puts "$tag: routed in detail in [expr {[clock seconds] - $route_start}] s"
+restore_originals $kept $originals
+puts "$tag: [dict size $originals] kept clock wires put back"
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+
+# FILL, with the flavours of flow/eco_route.tcl.
+set fill_flavours {L SL}
+if {[[ord::get_db] findMaster FILLER_ASAP7_75t_R] ne "NULL"} {
+    lappend fill_flavours R
+}
+set fill_cells {}
+foreach flavour $fill_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $::env(ECO_OUT)
+
+set left [expr {[file exists $dir/reports/11_eco_clear_drc.rpt] ?
+                [llength [read_markers $dir/reports/11_eco_clear_drc.rpt]] : 0}]
+puts "$tag 11_eco_clear: [llength $moved] cells moved, $left router markers left, [llength $unrouted] nets with two\
+      or more pins have no wires"
+
+# PARASITICS, after the database is written (flow/eco_route.tcl).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+puts "$tag: parasitics written to $::env(ECO_SPEF)"
+if {$left > 0 || [llength $unrouted] > 0} {
+    error "$tag: $left router markers left and [llength $unrouted] nets unrouted after the clearing route"
+}
