@@ -93,7 +93,8 @@ set movers {}
 foreach marker $markers {
     set clock ""
     set signals {}
-    foreach src [dict get $marker srcs] {
+    # Split on white space, not read as a Tcl list, which would take the backslashes out of escaped names.
+    foreach src [regexp -all -inline {\S+} [dict get $marker srcs]] {
         if {![regexp {^net:(.+)$} $src -> name]} {
             error "mask_clear: marker [dict get $marker type] at [dict get $marker box] has source $src, not a net"
         }
