@@ -363,7 +363,7 @@ result [expr {![llength $off_leaves]}] leaves \
 
 # CLOCK WIRES
 # Every clock net of the base keeps its wire in the revision, shape for shape, but for the leaves that gain a new
-# flop, which are routed again and listed. A clock net that the revision adds, loses or leaves without a wire fails.
+# flop and have another wire, which are listed. A clock net that the revision adds, loses or leaves without a wire fails.
 set base_clock_wires [dict get $base clock_wires]
 set revision_clock_wires [dict get $revision clock_wires]
 set same 0
@@ -382,12 +382,14 @@ dict for {name entry} $base_clock_wires {
             lappend new_flops $sink
         }
     }
+    # Every net is compared, so that a leaf whose registers were only renamed (new to the check by name) counts as
+    # kept when its wire is the base's; only a leaf whose wire differs may claim its new flops.
     if {![llength $shapes]} {
         lappend clock_changes "$name has no wire"
-    } elseif {[llength $new_flops]} {
-        lappend gaining "$name ([llength $new_flops] new: [join $new_flops {, }])"
     } elseif {$shapes eq $base_shapes} {
         incr same
+    } elseif {[llength $new_flops]} {
+        lappend gaining "$name ([llength $new_flops] new: [join $new_flops {, }])"
     } else {
         lappend clock_changes "$name changed ([llength $base_shapes] shapes in the base, [llength $shapes] now)"
     }
