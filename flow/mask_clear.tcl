@@ -6,13 +6,20 @@
 # output net of hold buffer u_cdf/u_snap3/hold18476, which the masking stage's repair had placed where that leaf
 # crosses the cell on M2 at two tracks and on M3 beside it.
 #
+# A cell's own layout can also touch a kept clock wire, which no route can mend and the router does not report: in
+# r27m the new flop u_regs/ref_mask[3] was placed where its SE pin's M2 bar, inside the cell, lies on a kept M2
+# segment of clknet_leaf_565, and the sign-off's lvs found the short (as in r26m, on the same bar).
+#
 # This stage reads the router's last marker report. Each marker must be between a kept clock net and a signal net;
-# any other marker fails the stage, which has no remedy for it. For each, the signal net's cells under the marker
-# that are on no clock net (a flop or clock cell stays under its wire) move to the nearest free place of their
-# row or a row near it whose box no kept clock shape on M1 or M2, or via between them, touches. Their nets lose
-# their wires, get guides from an incremental global route, and the block is routed in detail again with the kept
-# clock nets as special nets, as in flow/eco_route.tcl. The stage fails if the router leaves a marker. With no
-# marker it writes its input unchanged and copies the route's SPEF file.
+# any other marker fails the stage, which has no remedy for it. It also finds every cell off the kept clock nets
+# whose pins or obstructions on M1, V1 or M2 come nearer a kept clock shape on the same layer than the layer's
+# spacing. Those cells, and the signal net's cells under each marker that are on no kept clock net (a cell on a kept
+# wire stays under it), move to the nearest free place in their row or a row near it whose box comes no nearer than
+# the layer's spacing to a kept clock shape on M1 or M2 or a via between them. Their nets lose their wires, get
+# guides from an incremental global route, and the block is routed in detail again with the kept clock nets as
+# special nets, as in flow/eco_route.tcl. The stage fails if the router leaves a marker or a cell still comes within
+# spacing of a kept clock shape. With nothing to clear it writes its input unchanged and copies the route's SPEF
+# file.
 #
 # Environment: ECO_TAG (mask), ECO_IN (the routed database of flow/eco_route.tcl), ECO_DRC (its marker report),
 # ECO_SPEF_IN (its SPEF file), ECO_OUT (the database), ECO_SPEF (the SPEF file written), ECO_DIR (the flow folder).
@@ -72,14 +79,15 @@ set markers [read_markers $::env(ECO_DRC)]
 puts "$tag: [llength $markers] router markers in $::env(ECO_DRC)"
 
 # The kept clock nets are the clock nets with a wire and no guide (flow/eco_route.tcl).
+# A cell on a kept clock net stays under its wire; a cell on a leaf that was routed again may move with it.
 set kept {}
-set on_clock {}
+set on_kept {}
 dict for {name net} [clock_nets $block] {
     if {[$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
         dict set kept $name $net
-    }
-    foreach term [$net getITerms] {
-        dict set on_clock [[$term getInst] getName] 1
+        foreach term [$net getITerms] {
+            dict set on_kept [[$term getInst] getName] 1
+        }
     }
 }
 
@@ -119,7 +127,7 @@ foreach marker $markers {
     set found {}
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {[dict exists $on_clock [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[dict exists $on_kept [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
         set bbox [$inst getBBox]
         if {[box_overlaps $box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]]} {
             lappend found [$inst getName]
@@ -128,11 +136,141 @@ foreach marker $markers {
     }
     if {![llength $found]} {
         error "mask_clear: marker at [dict get $marker box] between $clock and [$net getName] has no cell of the\
-               signal net under it that is off the clock nets"
+               signal net under it that is off the kept clock nets"
     }
     puts "$tag: marker [dict get $marker type] on [dict get $marker layer] at [dict get $marker box] um between\
           $clock and [$net getName]: moving [join $found {, }]"
 }
+
+# CELLS ON KEPT CLOCK SHAPES
+# The kept clock shapes on M1, V1 and M2 (segments, patches and each via's boxes), in bins of 2 um.
+set bin [expr {2 * $dbu}]
+set near_layers {M1 V1 M2}
+proc bin_keys {layer x1 y1 x2 y2} {
+    global bin
+    set keys {}
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            lappend keys $layer,$i,$j
+        }
+    }
+    return $keys
+}
+proc clock_shape_bins {kept} {
+    global near_layers
+    set bins {}
+    dict for {name net} $kept {
+        foreach shape [wire_shapes [$net getWire]] {
+            set args [lassign $shape kind]
+            set boxes {}
+            if {$kind eq "rect"} {
+                lassign $args layer x1 y1 x2 y2
+                lappend boxes [list [$layer getName] $x1 $y1 $x2 $y2]
+            } else {
+                lassign $args via x y
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+                                       [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            foreach box $boxes {
+                if {[lindex $box 0] ni $near_layers} continue
+                foreach key [bin_keys {*}$box] {
+                    dict lappend bins $key [list {*}[lrange $box 1 end] $name]
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+# A master's signal pin and obstruction boxes on those layers, in its own coordinates.
+proc master_boxes {master} {
+    global near_layers
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $near_layers} {
+                    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $near_layers} {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# The box in the block of a master box, for the row orientations that the placer uses.
+proc place_box {inst box} {
+    lassign $box layer x1 y1 x2 y2
+    lassign [$inst getLocation] ox oy
+    set master [$inst getMaster]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    switch [$inst getOrient] {
+        R0 { return [list $layer [expr {$ox + $x1}] [expr {$oy + $y1}] [expr {$ox + $x2}] [expr {$oy + $y2}]] }
+        MX { return [list $layer [expr {$ox + $x1}] [expr {$oy + $h - $y2}] [expr {$ox + $x2}] [expr {$oy + $h - $y1}]] }
+        MY { return [list $layer [expr {$ox + $w - $x2}] [expr {$oy + $y1}] [expr {$ox + $w - $x1}] [expr {$oy + $y2}]] }
+        R180 { return [list $layer [expr {$ox + $w - $x2}] [expr {$oy + $h - $y2}] [expr {$ox + $w - $x1}] [expr {$oy + $h - $y1}]] }
+        default { error "mask_clear: [$inst getName] has orientation [$inst getOrient]" }
+    }
+}
+
+# Returns a dict from each cell off the kept clock nets that comes within a layer's spacing of a kept clock shape
+# to the clock net and a description of its first such place.
+proc cell_conflicts {block kept bins} {
+    global on_kept
+    set spacing {}
+    foreach layer {M1 V1 M2} {
+        dict set spacing $layer [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
+    }
+    set masters {}
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $on_kept [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        if {![dict exists $masters [$master getName]]} {
+            dict set masters [$master getName] [master_boxes $master]
+        }
+        foreach box [dict get $masters [$master getName]] {
+            lassign [place_box $inst $box] layer x1 y1 x2 y2
+            set gap [dict get $spacing $layer]
+            set near [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
+            foreach key [bin_keys $layer {*}$near] {
+                if {![dict exists $bins $key]} continue
+                foreach shape [dict get $bins $key] {
+                    if {[box_overlaps $near [lrange $shape 0 3]]} {
+                        dict set found [$inst getName] [list [lindex $shape 4] "$layer $x1 $y1 $x2 $y2 within\
+                            [format %.3f [expr {double($gap) / [$block getDbUnitsPerMicron]}]] um of\
+                            [lindex $shape 4] [lrange $shape 0 3]"]
+                        break
+                    }
+                }
+                if {[dict exists $found [$inst getName]]} break
+            }
+            if {[dict exists $found [$inst getName]]} break
+        }
+    }
+    return $found
+}
+
+set bins [clock_shape_bins $kept]
+set conflicts [cell_conflicts $block $kept $bins]
+dict for {name conflict} $conflicts {
+    lassign $conflict clock where
+    puts "$tag: $name has a pin or obstruction on $where: moving it"
+    if {![dict exists $movers $name]} {
+        dict set movers $name $clock
+    }
+}
+puts "$tag: [dict size $conflicts] cells off the kept clock nets come within spacing of a kept clock shape"
 
 if {![dict size $movers]} {
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
@@ -142,8 +280,9 @@ if {![dict size $movers]} {
 }
 
 # NEW PLACES
-# The kept clock shapes on M1 and M2 and the vias between them, as boxes, for the cells' neighbourhoods.
-proc clock_boxes {kept window} {
+# The kept clock shapes on M1 and M2 and the vias between them, as boxes grown by the larger of the two layers'
+# spacings, for the cells' neighbourhoods.
+proc clock_boxes {kept window gap} {
     set boxes {}
     dict for {name net} $kept {
         foreach shape [wire_shapes [$net getWire]] {
@@ -159,6 +298,8 @@ proc clock_boxes {kept window} {
                 set box [list [expr {$x + [$bbox xMin]}] [expr {$y + [$bbox yMin]}] \
                               [expr {$x + [$bbox xMax]}] [expr {$y + [$bbox yMax]}]]
             }
+            lassign $box x1 y1 x2 y2
+            set box [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
             if {[box_overlaps $box $window]} {
                 lappend boxes $box
             }
@@ -171,6 +312,8 @@ proc clock_boxes {kept window} {
 remove_fillers
 global_route -start_incremental
 set reach [expr {10 * $dbu}]
+set tech [[ord::get_db] getTech]
+set gap [expr {max([[$tech findLayer M1] getSpacing], [[$tech findLayer M2] getSpacing])}]
 set moved {}
 dict for {name clock} $movers {
     set inst [$block findInst $name]
@@ -196,7 +339,7 @@ dict for {name clock} $movers {
             lappend others $obox
         }
     }
-    set clocks [clock_boxes $kept $window]
+    set clocks [clock_boxes $kept $window $gap]
     set candidates {}
     foreach row [$block getRows] {
         lassign [$row getOrigin] rx ry
@@ -233,7 +376,8 @@ dict for {name clock} $movers {
     $inst setOrient $orient
     $inst setLocation $x $y
     lappend moved $name
-    puts "$tag: $name moved from $x0 $y0 to $x $y $orient (clear of $clock and every kept clock shape on M1 and M2)"
+    puts "$tag: $name moved from $x0 $y0 to $x $y $orient (clear of $clock and every kept clock shape on M1 and M2\
+          by [format %.3f [expr {double($gap) / $dbu}]] um)"
 }
 check_placement -verbose
 
@@ -293,14 +437,19 @@ write_db $::env(ECO_OUT)
 
 set left [expr {[file exists $dir/reports/11_eco_clear_drc.rpt] ?
                 [llength [read_markers $dir/reports/11_eco_clear_drc.rpt]] : 0}]
+set near [cell_conflicts $block $kept $bins]
+dict for {name conflict} $near {
+    puts "$tag: after the route $name still has a pin or obstruction on [lindex $conflict 1]"
+}
 puts "$tag 11_eco_clear: [llength $moved] cells moved, $left router markers left, [llength $unrouted] nets with two\
-      or more pins have no wires"
+      or more pins have no wires, [dict size $near] cells within spacing of a kept clock shape"
 
 # PARASITICS, after the database is written (flow/eco_route.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)
 puts "$tag: parasitics written to $::env(ECO_SPEF)"
-if {$left > 0 || [llength $unrouted] > 0} {
-    error "$tag: $left router markers left and [llength $unrouted] nets unrouted after the clearing route"
+if {$left > 0 || [llength $unrouted] > 0 || [dict size $near] > 0} {
+    error "$tag: $left router markers left, [llength $unrouted] nets unrouted and [dict size $near] cells within\
+           spacing of a kept clock shape after the clearing route"
 }
