@@ -395,12 +395,12 @@ The descriptor at the head of the queue is matched with the oldest built stack. 
 
 With res_ready high from its descriptor on, a block gives its last result beat within 32 cycles of its descriptor when its last neighbour beat moved no later than its descriptor and the previous block either had given its last result beat by then or met these conditions too with its descriptor at least one window earlier. The result FIFO holds four blocks behind the output register.
 
-nb_ready is low while both scan buffers hold complete lists that the stack builder has not yet taken, which happens when all eight stack slots hold unpriced stacks or a list waits for the one before it. ms_ready is low while the descriptor queue is full or a restore is pending. sym_ready is low during a save, a restore, a window access that holds the snapshot macros, while a restore waits for pricing to drain, and at six lanes in every cycle of phase 0.
+nb_ready is low while both scan buffers hold complete lists that the stack builder has not yet taken, which happens when all eight stack slots hold unpriced stacks or a list waits for the one before it. ms_ready is low while the descriptor queue is full or a restore is pending. sym_ready is low during a save, a restore, a window access that holds the snapshot macros, while a restore waits for pricing to drain or for an earlier restore to end, and at six lanes in every cycle of phase 0.
 
 Snapshots
 ~~~~~~~~~
 
-A save accepted in cycle t copies the working set as it stands after every symbol accepted before t, in cycles t+1 to t+4. A restore is seen when it is offered: ms_ready falls in the next cycle, and a descriptor accepted in the first cycle of the offer is priced before the restore. The restore record moves at once if sym_ready is high, or else in a single ready cycle once the restore starts. It starts only after every accepted descriptor has been priced and no block holds the lanes, in the first cycle s, two or more cycles after the offer began, in which pricing is idle (STATUS[9]) and no save or window access holds the snapshot macros. The snapshot is read in cycles s + 1 to s + 4, every context's costs are sent again in cycles s + 4 to s + 75, and ms_ready and sym_ready are high again in cycle s + 79. At six lanes sym_ready rises in s + 80 instead when s + 79 is a cycle of phase 0. Blocks started after the restore see only restored costs, and blocks accepted before it see only the old ones.
+A save accepted in cycle t copies the working set as it stands after every symbol accepted before t, in cycles t+1 to t+4. A restore is seen when it is offered: ms_ready falls in the next cycle, and a descriptor accepted in the first cycle of the offer is priced before the restore. The restore record moves at once if sym_ready is high, or else in a single ready cycle once the restore starts. It starts only after every accepted descriptor has been priced and no block holds the lanes, in the first cycle s, two or more cycles after the offer began and after cycle s + 79 of any earlier restore, in which pricing is idle (STATUS[9]) and no save or window access holds the snapshot macros. The snapshot is read in cycles s + 1 to s + 4, every context's costs are sent again in cycles s + 4 to s + 75, and ms_ready and sym_ready are high again in cycle s + 79. At six lanes sym_ready rises in s + 80 instead when s + 79 is a cycle of phase 0. Blocks started after the restore see only restored costs, and blocks accepted before it see only the old ones.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
