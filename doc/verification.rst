@@ -111,18 +111,27 @@ Masking revision's clock wires
 
 ``make eco-check`` (scripts/check_eco.tcl) finds every core_clk and hclk net of each database from the register
 and macro clock pins back to a port, and compares each net of the base with the revision's: its sinks, its
-decoded shapes and its whole encoded stream, which holds the patch rectangles' offsets. Leaves with a flop whose
-name the base lacks are excepted and listed. The check failed as it must on r25's stage 9 against its ECO output
-(4,194 of 4,412 clock nets changed) and on a copy of r25's post-route database with one clock net routed again
-(``make eco-check-clock-test``, run again after commit e82b44a: clknet_0_core_clk_centroid6727 changed, 94 shapes
-in the base, 4 now). On r26m against r25 it passed: 4,419 nets with the same wire, 8 leaves excepted.
+decoded shapes and its whole encoded stream, which holds the patch rectangles' offsets. Since commit 328121c every
+net is compared, and only a leaf whose wire differs may claim a flop whose name the base lacks; such leaves are
+listed. The check failed as it must on r25's stage 9 against its ECO output (4,194 of 4,412 clock nets changed)
+and on a copy of r25's post-route database with one clock net routed again (``make eco-check-clock-test``, run
+again after commits e82b44a and 328121c: clknet_0_core_clk_centroid6727 changed, 94 shapes in the base, 4 now). On
+r27m against r25 it passed: 4,422 nets with the same wire, 5 leaves routed again for new flops.
 
 Weaknesses: until commit e82b44a the encoded stream was compared only up to ``dbWire count``, the number of
-shapes, not the number of entries, so patch offsets late in a wire were not compared. A leaf whose flop was only
-renamed by the patched synthesis is excepted like a leaf that gained a flop, although the masking stage keeps its
-wire; in r26m three such leaves (clknet_leaf_497, _245 and _29 of core_clk_centroid6727_regs) were not compared.
-The check does not look for shorts between the kept clock wires and the new signal wires; the sign-off's lvs found
-two in r26m (runs/r26m_masking_clock_kept.rst).
+shapes, not the number of entries, so patch offsets late in a wire were not compared. Until commit 328121c a leaf
+whose flop was only renamed by the patched synthesis was excepted like a leaf that gained a flop, although the
+masking stage keeps its wire; in r26m three such leaves (clknet_leaf_497, _245 and _29 of
+core_clk_centroid6727_regs) were not compared. A leaf that gains a new flop may have any wire, so the check does
+not show that such a leaf was routed again only where it had to be. The check does not look for shorts between the
+kept clock wires and the new signal wires: the sign-off's lvs found two in r26m (runs/r26m_masking_clock_kept.rst),
+which the router had not reported. Since r27m the router sees the kept wires as special nets and reports a signal
+wire over them, and the clearing stage (flow/mask_clear.tcl) fails on any marker it cannot clear. The router does
+not report a cell's own pin on a kept clock wire: r27m's sign-off found one short, the SE pin's M2 bar of a new
+flop on a kept M2 segment (runs/r27m_masking_special_clock.rst). Since commit 0c9cfff the clearing stage also finds
+every cell off the kept clock nets with a pin or obstruction on M1, V1 or M2 within the layer's spacing of a kept
+clock shape, moves it, and fails if one is left after its route; run read-only on r27m's final database, that part
+found the one flop and no other cell. The sign-off's lvs and routing checks remain the check of the layout.
 
 What was not run
 ----------------

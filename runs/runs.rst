@@ -346,3 +346,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; drc passes, lvs 2 shorts
      - 178,352 logic cells (own check)
      - 25,985 (sign-off)
+   * - r27m (masking revision on r25, kept clock wires as special nets in the detailed route, clearing stage; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 4dcae26 flow, 328121c check_eco.tcl
+     - routed in 64 iterations with 1 marker left, which the clearing stage removed (one hold buffer moved); 4,422 of 4,427 clock nets keep r25's wire, 5 leaves routed again; own checks, clock report and views pass; sign-off SIGNOFF OPEN (25 passed; open lvs, routing, rtl): one M2 short, a new flop's own SE pin on a kept clock wire
+     - +6.6 (sign-off)
+     - 0
+     - +4.7 at FF, +14.9 at TT, +18.7 at SS (sign-off)
+     - 0 (stage)
+     - 0 router markers after the clearing stage, no unrouted net; drc passes, lvs 1 short
+     - 178,352 logic cells (own check)
+     - 25,985 (sign-off)
