@@ -356,3 +356,13 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers after the clearing stage, no unrouted net; drc passes, lvs 1 short
      - 178,352 logic cells (own check)
      - 25,985 (sign-off)
+   * - r28m (masking revision on r25: r27m with new cells cleared of the kept clock shapes; whole sign-off of signoff/mvr_eco.toml)
+     - 4d2cbfe RTL with eco/rtl.patch, 0c9cfff flow, 706e126 pending list
+     - r27m's route; the clearing stage moved the hold buffer and the new flop whose SE pin lay on a kept clock wire, 0 markers left; 4,422 of 4,427 clock nets keep r25's wire, 5 leaves routed again; own checks, clock report and views pass; sign-off SIGNOFF OPEN (27 passed; open rtl, the naming fault)
+     - +6.6 (sign-off)
+     - 0
+     - +4.7 at FF, +14.9 at TT, +18.7 at SS (sign-off)
+     - 0 (stage)
+     - 0 router markers, no unrouted net; drc, lvs and routing pass
+     - 178,352 logic cells (own check)
+     - 25,985 (sign-off)
