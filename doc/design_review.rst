@@ -177,7 +177,7 @@ Weaknesses found in the closure runs
 
 W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
 parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by probes of r20m's and r21m's databases
-(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst); W8 by reading the masking stage against the requirements after r24m, and by runs r25m and r26m (runs/r25m_masking_clock_kept.rst, runs/r26m_masking_clock_kept.rst); W9 by the sign-off run on r25, stopped before its end (runs/r25_base_clean_rebuild.rst).
+(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst); W8 by reading the masking stage against the requirements after r24m, and by runs r25m to r28m (runs/r25m_masking_clock_kept.rst to runs/r28m_masking_cell_clear.rst); W9 by the sign-off run on r25, stopped before its end (runs/r25_base_clean_rebuild.rst).
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +226,8 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
    * - W8
      - The masking stage and its post-route fix took the wire of every net but the supplies, so the masking revision r24m has the base's clock cells and places but none of its clock wires, against the requirement that the clock tree stay frozen after netlist freeze; the sign-off's frozen check compares cells, places and sinks and passed. Found by reading the stage against the requirements, after r24m.
      - high
-     - The stage keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl, flow/mask.tcl), takes the kept wires off their nets for the global route so that it counts their demand, and gives them to the detailed router as FIXED copies, which it never rips up (flow/eco_route.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl, commit e82b44a): extracted in the stage itself they became ordered trees, which the router's reader put partly on wrong layers (DRT-0206 in r25m). ``make eco-check`` compares every clock net's wire with the base. Open: in r26m the router laid two signal wires over kept clock wires on M2, beside cells that the revision added there, and reported no marker; its own checker (drt::check_drc) finds both shorts on the final database, and the sign-off fails lvs on them. A probe that routed the three named signal nets again among the FIXED kept wires laid net6447 on the same kept M2 segment again (runs/r26m_masking_clock_kept.rst), so routing them again is not enough. Next: find why the router loses those kept segments, then a scripted check of the routed revision with its checker and a route of the nets it names.
-     - ``make eco-check`` fails on a whole reroute (r25's stage 9 against its ECO stage's output: 4,194 of 4,412 clock nets changed) and on one clock net rerouted (``make eco-check-test``). r25m: the detailed route stopped on DRT-0206 (235, then 7 kept nets broken). r26m: routed with no marker, 4,419 of r25's 4,427 clock nets with the same wire and 8 leaves excepted (5 routed again for new flops, 3 with renamed registers kept but not compared); its sign-off fails lvs on the two shorts (runs/r26m_masking_clock_kept.rst).
+     - The stage keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl, flow/mask.tcl), and takes the kept wires off their nets for the global route so that it counts their demand. The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl, commit e82b44a): extracted in the stage itself they became ordered trees, which the router's reader put partly on wrong layers (DRT-0206 in r25m). The detailed router gets the kept clock nets as special nets with their wires' shapes, which it keeps clear of, and the wires are put back unchanged after it (flow/clock_special.tcl, commit dbc1f51); as FIXED copies (r26m) they were kept but not kept clear of, and the router laid two signal wires over them with no marker. A scripted clearing stage after the route (flow/mask_clear.tcl, commits fb8a97f and 0c9cfff) moves the new cell under each marker that the router leaves between a kept clock wire and a signal net, and every cell off the kept clock nets whose own pin or obstruction comes within spacing of a kept clock shape, which the router does not report; it routes their nets again and fails on any marker or such cell left. ``make eco-check`` compares every clock net's wire with the base's.
+     - ``make eco-check`` fails on a whole reroute (r25's stage 9 against its ECO stage's output: 4,194 of 4,412 clock nets changed) and on one clock net rerouted (``make eco-check-test``). r25m: the detailed route stopped on DRT-0206. r26m: lvs fails on two signal wires over kept clock wires. r27m: the router left one marker, which the clearing stage cleared by moving a hold buffer; lvs fails on one short, a new flop's SE pin on a kept M2 segment (runs/r27m_masking_special_clock.rst). r28m: the clearing stage moves that flop too, 4,422 of r25's 4,427 clock nets keep their wire and 5 leaves are routed again for new flops; its sign-off passes drc, lvs and routing and ends SIGNOFF OPEN, with rtl alone open (runs/r28m_masking_cell_clear.rst).
    * - W9
      - The base as the committed flow rebuilds it (r25) misses hold at FF by 0.3 ps on one endpoint (g_lane[5].u_lane/look_comp_sum[0][8], from costs[8] of context 13), in both modes, in a sign-off run that was stopped for memory before its last checks; the stage's own extraction read +2.2 ps. r21, the base with a whole sign-off, met hold (+1.2 ps at FF).
      - medium

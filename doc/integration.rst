@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r21 for the base revision and from run r26m for the masking revision, each with its whole sign-off run, unless the text names another run. r21 is r17's layout with the ECO stage run again; its database was lost with an earlier machine. r26m is built by the committed flow on run r25, the base as that flow rebuilds it from a clean checkout, and keeps r25's clock tree wire for wire except the leaves that gain its new flops (see Clocks). Neither revision is signed off (see Estimates and open items).
+Figures below come from run r21 for the base revision and from run r28m for the masking revision, each with its whole sign-off run, unless the text names another run. r21 is r17's layout with the ECO stage run again; its database was lost with an earlier machine. r28m is built by the committed flow on run r25, the base as that flow rebuilds it from a clean checkout, and keeps r25's clock tree wire for wire except the leaves that gain its new flops (see Clocks). Neither revision is signed off (see Estimates and open items).
 
 Outline
 -------
@@ -82,11 +82,11 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
    * - base as the committed flow rebuilds it, run r25
      - 443.1 to 577.1 ps, mean 505.2 ps
      - 275.7 to 360.8 ps, mean 314.2 ps
-   * - masking revision, run r26m (on r25)
-     - 437.8 to 576.0 ps, mean 502.4 ps
-     - 272.8 to 359.7 ps, mean 312.4 ps
+   * - masking revision, run r28m (on r25)
+     - 438.5 to 574.5 ps, mean 502.1 ps
+     - 273.3 to 358.4 ps, mean 312.2 ps
 
-The base's ECO stage clocks three registers later on purpose (two BUFx2 each, flow/eco_skew.tcl), splits in two the clock leaves whose register clock pins see too slow an edge, each half on a buffer of the same size fed from the same net (flow/eco_leaves.tcl), and after the route takes to SLVT the clock gates of the four snapshot RAMs (for the edge at their macro clock pins) and the leaf buffers of registers whose clock edge is slow or whose arrival at SS is more than 55 ps after the mean (flow/eco_vt.tcl), so that every register on a port path is within 62.5 ps of the mean. The masking revision keeps the base's clock cells at their places and the wire of every core_clk and hclk net, except the five leaves that gain its eight new flops, which are routed again (flow/clock_wires.tcl); ``make eco-check`` compares every clock net's wire with the base's (r26m against r25: 4,419 of 4,427 nets with the same wire, 8 leaves excepted, 0 changed). Its insertion delays are within 6 ps of r25's (the clock report on each run's parasitics from the sign-off's extraction), since the signal wires beside the tree, and so the coupling that the extraction gives the clock wires, are new. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
+The base's ECO stage clocks three registers later on purpose (two BUFx2 each, flow/eco_skew.tcl), splits in two the clock leaves whose register clock pins see too slow an edge, each half on a buffer of the same size fed from the same net (flow/eco_leaves.tcl), and after the route takes to SLVT the clock gates of the four snapshot RAMs (for the edge at their macro clock pins) and the leaf buffers of registers whose clock edge is slow or whose arrival at SS is more than 55 ps after the mean (flow/eco_vt.tcl), so that every register on a port path is within 62.5 ps of the mean. The masking revision keeps the base's clock cells at their places and the wire of every core_clk and hclk net, except the five leaves that gain its eight new flops, which are routed again (flow/clock_wires.tcl); ``make eco-check`` compares every clock net's wire with the base's (r28m against r25: 4,422 of 4,427 nets with the same wire, 5 leaves routed again for new flops, 0 changed). Its insertion delays are within 6 ps of r25's (the clock report on each run's parasitics from the sign-off's extraction), since the signal wires beside the tree, and so the coupling that the extraction gives the clock wires, are new. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
 Resets
 ------
@@ -109,43 +109,55 @@ Every data interface is valid/ready on core_clk. The block was closed against th
      - Left inside the block
      - Timing model, SS (base, run r25)
      - Timing model, FF (base, run r25)
+     - Timing model, SS (masking revision, run r28m)
+     - Timing model, FF (masking revision, run r28m)
    * - ``ms_*`` (motion search)
      - core_clk
      - 560 ps
      - 690 ps
      - setup -120.0 ps (ms_valid); output 971.2 ps (ms_ready)
      - setup -71.4 ps; output 618.6 ps
+     - setup -119.4 ps (ms_valid); output 953.8 ps (ms_ready)
+     - setup -66.0 ps; output 605.7 ps
    * - ``nb_*`` (neighbour info)
      - core_clk
      - 500 ps
      - 750 ps
      - setup -26.6 ps (nb_data[20]); output 1,050.9 ps (nb_ready)
      - setup -53.8 ps; output 672.9 ps
+     - setup -13.5 ps (nb_data[19]); output 1,065.1 ps (nb_ready)
+     - setup -44.8 ps; output 691.5 ps
    * - ``sym_*`` (symbol feedback)
      - core_clk
      - 625 ps
      - 625 ps
      - setup -11.9 ps (sym_data[7]); output 1,033.6 ps (sym_ready)
      - setup +8.0 ps (sym_data[12]); output 648.8 ps
+     - setup -4.8 ps (sym_data[12]); output 1,020.6 ps (sym_ready)
+     - setup +33.9 ps; output 641.1 ps
    * - ``res_*`` (results)
      - core_clk
      - 560 ps
      - 690 ps
      - setup +14.1 ps (res_ready); output 835.2 ps (res_data[61])
      - setup -41.0 ps; output 501.9 ps
+     - setup +20.7 ps (res_ready); output 833.8 ps (res_data[60])
+     - setup -36.5 ps; output 501.6 ps (res_data[61])
    * - AHB-Lite slave
      - hclk
      - 1.25 ns
      - 1.25 ns
      - setup 369.7 ps (hready); output 363.2 ps (hrdata[2])
      - setup 197.7 ps; output 192.4 ps
+     - setup 369.3 ps (hready); output 361.8 ps (hrdata[2])
+     - setup 194.7 ps; output 191.4 ps
 
-The model columns give each interface's worst input setup and worst output delay in the base's Liberty views at SS and FF, measured from the block's clock pin, so they include the insertion delay (mean 505.2 ps at SS and 314.2 ps at FF in r25); outputs are read at 5.76 fF, the table point nearest the 5 fF load. A negative setup lets the data arrive after the clock edge at the pin. They come from run r25, the base as the committed flow rebuilds it (``make views`` on the parasitics of the sign-off's extraction); r21's and r24m's views were written and passed their check, but their figures were not read before those databases were lost with the build folder. The masking revision's views were written the same way from r26m's final database and sign-off parasitics, and pass their check; their figures were not read. The paths through the SRAMs rest on their typical-only views, so these figures are estimates. The scan ports leave a fifth of the period to the tester (0.25 ns in functional mode, 2 ns in shift).
+The model columns give each interface's worst input setup and worst output delay in each revision's Liberty views at SS and FF, measured from the block's clock pin, so they include the insertion delay (mean 505.2 ps at SS and 314.2 ps at FF in r25, 502.1 ps and 312.2 ps in r28m); outputs are read at 5.76 fF, the table point nearest the 5 fF load. A negative setup lets the data arrive after the clock edge at the pin. Where a figure's pin is not named at FF, it is the pin named at SS. The base's come from run r25, the base as the committed flow rebuilds it, and the masking revision's from run r28m, each from ``make views`` on its final database and the parasitics of its sign-off's extraction (runs/r25_base_clean_rebuild.rst, runs/r28m_masking_cell_clear.rst). Both revisions' SS models give a setup arc to 240 of the 257 ms_* inputs, 114 of the 129 nb_* inputs and 14 of the 65 sym_* inputs; the views' writer gives no arc to an input that reaches no register. The masking revision's sym_* setup is later than the base's (sym_data[12], whose path runs through the patched CDF cone), and its nb_* and res_* inputs and its outputs move by up to 20 ps either way. The paths through the SRAMs rest on their typical-only views, so these figures are estimates. The scan ports leave a fifth of the period to the tester (0.25 ns in functional mode, 2 ns in shift).
 
 Scan
 ----
 
-Eight chains run from scan_in[k] to scan_out[k], 3,369 flops each in the base revision (run r21) and 3,370 each in the masking revision, whose eight new flops are spread one to a chain (run r26m, ``make eco-check`` and ``make mask-check-final``). ASAP7's scan flop has only an inverted output, so every chain inverts. Chain 7 starts with the hclk flops and passes to the core_clk flops through a lockup latch.
+Eight chains run from scan_in[k] to scan_out[k], 3,369 flops each in the base revision (run r21) and 3,370 each in the masking revision, whose eight new flops are spread one to a chain (run r28m, ``make eco-check`` and ``make mask-check-final``). ASAP7's scan flop has only an inverted output, so every chain inverts. Chain 7 starts with the hclk flops and passes to the core_clk flops through a lockup latch.
 
 Power
 -----
@@ -159,7 +171,7 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
      - Pads
      - Static drop limit inside the block
      - Base, run r21
-     - Masking revision, run r26m
+     - Masking revision, run r28m
    * - VDD
      - 24
      - 2% of the rail
@@ -171,7 +183,7 @@ Signals use M1 to M7. M8 and M9 carry power only, as a mesh over the whole L of 
      - 1.58% (11.1 mV)
      - 1.58% (11.1 mV) at bank 0
 
-The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW in the base (run r21) and 108.6 mW in the masking revision (run r26m), an estimate, since the SRAMs' share rests on their typical views. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
+The drop is taken at the typical corner on the workload's power, with each SRAM at its Liberty power plus 3.5 mW. The chip's own drop adds to the block's, so the chip's IR budget must leave the block its 2%. Power on the workload at TT is 108.6 mW in the base (run r21) and 108.6 mW in the masking revision (run r28m), an estimate, since the SRAMs' share rests on their typical views. If the chip's bumps do not match the modelled pads, the drop must be computed again on the chip's bump map.
 
 Reference mask (masking revision)
 ---------------------------------
@@ -208,8 +220,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The base as the committed flow rebuilds it (run r25) misses hold at FF by 0.3 ps on one endpoint in a sign-off run that was stopped before its end. The masking revision (run r26m) meets setup and hold at every corner in both modes (+10.7 ps setup at SS, +5.3 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew (55.9 ps) and the port register skew (59.1 ps at SS against 62.5 ps), keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, and its static drop is within 2% and drc passes; lvs and routing fail on two shorts between kept clock wires and new signal wires on M2, and routing also on one M4 corner spacing of the same kind; the rtl check fails on register names. The pending list of the sign-off holds each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The base as the committed flow rebuilds it (run r25) misses hold at FF by 0.3 ps on one endpoint in a sign-off run that was stopped before its end. The masking revision (run r28m) meets setup and hold at every corner in both modes (+6.6 ps setup at SS, +4.7 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew (54.7 ps) and the port register skew (58.8 ps at SS against 62.5 ps), keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, its static drop is within 2%, and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending list of the sign-off holds each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The hand-off views of the base come from run r25's final database and the parasitics of the sign-off's extraction (``make views``), and their check passes; r21's and r24m's views were written the same way and passed their check, and are not kept. The masking revision's views come from r26m's final database and sign-off parasitics (``make views VIEWS_DIR=build/views_eco ...``, runs/r26m_masking_clock_kept.rst), and their check passes.
-- The masking revision's layout r26m starts from run r25's database. Its masking stage added 591 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and 6 existing instances moved (``make eco-check``). Its sign-off freezes the pins, pin order, outline, clock tree cells and the M8/M9 layers against that database, and ``make eco-check`` compares the macro places, the M8/M9 mesh, the scan chains, the moved and added cells and every clock net's wire.
+- The hand-off views of the base come from run r25's final database and the parasitics of the sign-off's extraction (``make views``), and their check passes; r21's and r24m's views were written the same way and passed their check, and are not kept. The masking revision's views come from r28m's final database and sign-off parasitics (``make views VIEWS_DIR=build/views_eco28 ...``, runs/r28m_masking_cell_clear.rst), and their check passes.
+- The masking revision's layout r28m starts from run r25's database. Its masking stage added 591 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and 6 existing instances moved (``make eco-check``). Its sign-off freezes the pins, pin order, outline, clock tree cells and the M8/M9 layers against that database, and ``make eco-check`` compares the macro places, the M8/M9 mesh, the scan chains, the moved and added cells and every clock net's wire.

@@ -116,7 +116,7 @@ net is compared, and only a leaf whose wire differs may claim a flop whose name 
 listed. The check failed as it must on r25's stage 9 against its ECO output (4,194 of 4,412 clock nets changed)
 and on a copy of r25's post-route database with one clock net routed again (``make eco-check-clock-test``, run
 again after commits e82b44a and 328121c: clknet_0_core_clk_centroid6727 changed, 94 shapes in the base, 4 now). On
-r27m against r25 it passed: 4,422 nets with the same wire, 5 leaves routed again for new flops.
+r27m and r28m against r25 it passed: 4,422 nets with the same wire, 5 leaves routed again for new flops.
 
 Weaknesses: until commit e82b44a the encoded stream was compared only up to ``dbWire count``, the number of
 shapes, not the number of entries, so patch offsets late in a wire were not compared. Until commit 328121c a leaf
@@ -131,7 +131,7 @@ not report a cell's own pin on a kept clock wire: r27m's sign-off found one shor
 flop on a kept M2 segment (runs/r27m_masking_special_clock.rst). Since commit 0c9cfff the clearing stage also finds
 every cell off the kept clock nets with a pin or obstruction on M1, V1 or M2 within the layer's spacing of a kept
 clock shape, moves it, and fails if one is left after its route; run read-only on r27m's final database, that part
-found the one flop and no other cell. The sign-off's lvs and routing checks remain the check of the layout.
+found the one flop and no other cell; in r28m the stage moved it and found no such cell after its route, and the sign-off's lvs and routing passed (runs/r28m_masking_cell_clear.rst). The sign-off's lvs and routing checks remain the check of the layout.
 
 What was not run
 ----------------

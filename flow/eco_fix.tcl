@@ -7,8 +7,8 @@
 # masking stage (flow/mask.tcl), and the clock nets keep their wires; the detailed route and the timing run in
 # sessions of their own (flow/eco_route.tcl, flow/eco_timing.tcl), as after that stage.
 #
-# The stage is not part of the build (flow/mask.mk): run r26m, which keeps the base's clock wires, left no pin over
-# the threshold (this stage ran there and found nothing to fix). It ran in the build at commit 2e18314 (run r24m).
+# The stage is not part of the build (flow/mask.mk): runs r26m and r28m, which keep the base's clock wires, left no
+# pin over the threshold (this stage ran on r26m and found nothing to fix; r28m's sign-off reads 295.8 ps at worst). It ran in the build at commit 2e18314 (run r24m).
 #
 # The masking revision needed it then: its whole reroute lengthened one untouched u_nbr_scan net, driven by an SLVT BUFx2
 # with ten loads, to 324.9 ps of slew at SS (run r23m), against 228.0 ps on the base's route and 252 ps on its own

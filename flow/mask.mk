@@ -114,9 +114,9 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_clear.odb flow/corners.t
 
 # POST-ROUTE ELECTRICAL FIX, NOT IN THE BUILD
 # flow/eco_fix.tcl resizes the drivers of nets over 95% of the slew limit, or over the capacitance limit, on the
-# routed wires and routes the block again among the kept clock wires. The revision's layout (run r26m) has no such
-# net on its routed wires, so the stage is not part of the build; it stays in the tree, and ran at commit 2e18314
-# (run r24m).
+# routed wires and routes the block again among the kept clock wires. The revision's layout (run r28m) has no such
+# net on its routed wires (worst slew at its sign-off 295.8 ps at SS, against 304 ps), so the stage is not part of
+# the build; it stays in the tree, and ran at commit 2e18314 (run r24m).
 
 .PHONY: mask-eco
 mask-eco: $(MASK_DIR)/11_eco.odb
