@@ -11,9 +11,24 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# THE BENCH AT EIGHT LANES
+# The sign-off's bench runs the block at its LANES default; this runs every one of its runs on copies of the bench
+# and model set to eight lanes (scripts/bench_lanes.py), which reach the code that LANES = 8 switches on.
+.PHONY: bench-lanes bench-lanes-test
+bench-lanes:
+	python3 scripts/bench_lanes.py --lanes 8 --out build/bench_lanes8
+
+# The check must fail with the rank unit's one-pass pick of the best field removed.
+bench-lanes-test:
+	@if python3 scripts/bench_lanes.py --lanes 8 --out build/bench_lanes8_test \
+	    --drop-line 'assign best_field = pass_best;' > build/bench_lanes8_test.log 2>&1; then \
+	    cat build/bench_lanes8_test.log; echo "bench-lanes-test: the check passed without the one-pass pick"; exit 1; fi
+	@grep -E '^bench_lanes: (line|FAIL)' build/bench_lanes8_test.log
+	@grep -q '^bench_lanes: FAIL test=workload' build/bench_lanes8_test.log
+
 # LANDING CHECK
 .PHONY: test
-test: function flow-ci eco-function
+test: function bench-lanes bench-lanes-test flow-ci eco-function
 
 # POWER FEED POINTS
 # The bump model for the IR check follows the power grid, so it is generated from the grid's database.
@@ -149,7 +164,8 @@ scan-shift-test: $(FINAL_DIR)/mvr.odb
 # BAD INPUTS
 # Each own check, run on a copy broken on purpose, must fail.
 .PHONY: check-tests
-check-tests: check-floorplan-test clock-report-test reset-check-test scan-shift-test views-test eco-check-test
+check-tests: check-floorplan-test clock-report-test reset-check-test scan-shift-test views-test eco-check-test \
+             bench-lanes-test
 
 # MASKING REVISION
 # The revision's RTL, model and bench are patches on the base (eco/). They are applied to a copy under build/eco/src,
@@ -168,3 +184,4 @@ eco-src:
 eco-function: eco-src
 	cd $(ECO_SRC) && signoff run signoff/mvr_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(CURDIR)/build/signoff/eco_function
+	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 8 --out $(CURDIR)/build/bench_lanes8_eco

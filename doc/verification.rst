@@ -51,6 +51,15 @@ The mutant check of the sign-off caught 29 of 30 general mutants and 18 of 20 in
    * - CDF engine, hold_settled never set by an offer
      - a later restore starts one cycle earlier, which the specification allows, since it gives only a lower bound on the start
 
+Eight lanes
+-----------
+
+The sign-off builds the bench at the block's LANES default, six, and its coverage and mutant draw leave out code that a parameter switches off. What LANES = 8 switches on is reached by ``make bench-lanes`` (scripts/bench_lanes.py): it copies the bench and the model with the DUT instance's LANES and the model's LANES constant set to eight, builds them in Verilator with the RTL as the sign-off does, and runs all eleven entries of design.json, each of which must end in BENCH PASS. ``make eco-function`` does the same on the masking revision's patched copy, with its twelve runs. Both are part of ``make test``. At eight lanes the code reached is the descriptor unit's one read a reference and its symbol timing, the lanes' single pass, and the rank unit's one-pass pick of each reference's best field. All eleven runs pass at eight lanes, with 8.00 cycles a block and a largest latency of 20 cycles in workload, and all twelve of the masking revision.
+
+``make bench-lanes-test`` removes the rank unit's one-pass pick (the line ``assign best_field = pass_best;``) in the copy and expects the check to fail. It does: all eleven runs fail, workload with 1,200 errors. At six lanes that line is switched off, so no run of the sign-off's bench can show its loss.
+
+Not covered at eight lanes: coverage, mutants, gate-level simulation and the netlist checks, since the built block has six lanes. The clock gate cell in the Verilator build is a behavioural model in the script (a latch open while CLK is low, on ENA or SE), not the kit's. The copies are made by text substitution, which must match once in each file, or the check fails.
+
 Reset check
 -----------
 
@@ -97,7 +106,7 @@ The revision's model and bench changes (eco/bench.patch) were written from the s
 
 The base run errors now expects REF_MASK to read back what was written. All 12 runs pass on the patched RTL (seeds 11 to 18 for masking). On the base RTL, errors fails (REF_MASK reads 0) and masking fails with 1,413 errors, each of its parts failing alone. A model that loads the mask as soon as the write arrives disagrees with the patched RTL, and a block made up of old and new masks is reported.
 
-Not covered: no fault was planted in the revision's RTL, so the check that no write is answered inside one block's reads has not been seen to fail. After an AHB reset cuts a held write, blocks that finish before the read-back are accepted with either mask. The 28-cycle bound on a held write is checked only loosely (idle time plus 15 hclk cycles), at six lanes. Coverage, mutants and gate-level simulation of the revision were not run.
+Not covered: no fault was planted in the revision's RTL, so the check that no write is answered inside one block's reads has not been seen to fail. After an AHB reset cuts a held write, blocks that finish before the read-back are accepted with either mask. The 28-cycle bound on a held write is checked only loosely (idle time plus 15 hclk cycles), at six lanes and, in ``make eco-function``, at eight. Coverage, mutants and gate-level simulation of the revision were not run.
 
 Masking revision's netlist patch
 --------------------------------

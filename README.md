@@ -58,9 +58,10 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Commands
 
-    make test          # the landing check: sign-off function checks and mutants, flow to global placement,
-                       # flow checks, floorplan and scan check, early sign-off
+    make test          # the landing check: sign-off function checks and mutants, the bench at eight lanes,
+                       # flow to global placement, flow checks, floorplan and scan check, early sign-off
     make function      # signoff run --only lock,design,bench,coverage,mutants
+    make bench-lanes   # every bench run on copies of the bench and model set to LANES 8 (scripts/bench_lanes.py)
     make synth         # synthesis at LANES 6 and 8, with per-unit cell counts
     make place         # scan swap, floorplan, power grid, placement and timing reports
     make cts groute    # clock tree, global route with repair and fill
@@ -69,7 +70,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
     make signoff       # both revisions from a clean checkout: the base (signoff-base), then the masking
                        # revision (signoff-eco), each with its whole sign-off run and own checks
     make check-tests   # each own check on a copy broken on purpose, which must fail
-    make eco-function  # the masking revision's patches applied to a copy, and its bench
+    make eco-function  # the masking revision's patches applied to a copy, and its bench at six and eight lanes
     make mask-eco      # the masking revision's synthesis, netlist patch and ECO stage on the routed base
     make views         # hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check
 
