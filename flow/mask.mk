@@ -85,8 +85,9 @@ $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/co
 # The route writes its marker report and SPEF file with its database.
 $(MASK_DIR)/reports/11_eco_drc.rpt $(MASK_DIR)/eco/11_eco.spef: $(MASK_DIR)/11_eco_route.odb ;
 
-# Markers that the route left between kept clock wires and the revision's new cells, cleared by moving those cells
-# and routing their nets again (flow/mask_clear.tcl); with no marker the stage copies its inputs.
+# Markers that the route left between kept clock wires and the revision's new cells, and cells within spacing of a
+# kept clock shape, cleared by moving those cells and routing every signal net again from its guides among the kept
+# clock wires (flow/mask_clear.tcl); with nothing to clear the stage copies its inputs.
 $(MASK_DIR)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb $(MASK_DIR)/reports/11_eco_drc.rpt \
                                            $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl flow/mask_clear.tcl \
                                            flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl)

@@ -15,9 +15,10 @@
 # whose pins or obstructions on M1, V1 or M2 come nearer a kept clock shape on the same layer than the layer's
 # spacing. Those cells, and the signal net's cells under each marker that are on no kept clock net (a cell on a kept
 # wire stays under it), move to the nearest free place in their row or a row near it whose box comes no nearer than
-# the layer's spacing to a kept clock shape on M1 or M2 or a via between them. Their nets lose their wires, get
-# guides from an incremental global route, and the block is routed in detail again with the kept clock nets as
-# special nets, as in flow/eco_route.tcl. The stage fails if the router leaves a marker or a cell still comes within
+# the layer's spacing to a kept clock shape on M1 or M2 or a via between them. Their nets get guides from an
+# incremental global route, every net but the kept clock nets loses its wire (EVERY SIGNAL NET FROM ITS GUIDES,
+# below), and the block is routed in detail again from the guides with the kept clock nets as special nets, as in
+# flow/eco_route.tcl. The stage fails if the router leaves a marker or a cell still comes within
 # spacing of a kept clock shape. With nothing to clear it writes its input unchanged and copies the route's SPEF
 # file.
 #
@@ -398,6 +399,34 @@ foreach name $moved {
 }
 global_route -end_incremental
 puts "$tag: [dict size $rerouted] nets of the moved cells unrouted and routed again globally: [dict keys $rerouted]"
+
+# EVERY SIGNAL NET FROM ITS GUIDES
+# The detailed router does not route reliably around the wires it is given: a router worker finds the pins of a net
+# that has wires through the ends of those wires inside its window, and keeps only the pin's access points inside
+# the window, so a wire that crosses the window's edge over a pin whose access points all lie beyond that edge stops
+# the route on DRT-1231 (read in the router's source, and met on the first iteration's window edges in run r29m).
+# So, as in flow/eco_route.tcl, every net but the kept clock nets loses its wire and is routed from its guides,
+# which the route left in the database and the incremental global route renewed for the moved cells' nets. The
+# stage fails if such a net has no guide.
+set unguided {}
+set unrouted_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $kept [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted_count
+    }
+}
+if {[llength $unguided] > 0} {
+    error "mask_clear: [llength $unguided] nets without a guide, such as [lrange $unguided 0 4]"
+}
+puts "$tag: $unrouted_count signal nets unrouted, to be routed in detail from their guides"
 
 # DETAILED ROUTE, as in flow/eco_route.tcl: stored pin access cleared, kept clock nets as special nets.
 set cleared [clear_pin_access $block]

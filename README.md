@@ -32,7 +32,7 @@ Neither revision is signed off, and release 1.0 has not been made, since `signof
 
 The masking revision r28m is built by the committed flow on r25's database and keeps the base's clock tree wire for wire: every core_clk and hclk net keeps r25's wire except the five leaves that gain its eight new flops (`make eco-check`). Its whole sign-off run ended SIGNOFF OPEN with rtl, the naming fault that the base shares, as its only open check; its own checks, clock report and views pass (runs/r28m_masking_cell_clear.rst). Its parts ran by hand with make's -o options, not as one `make signoff`, which would rebuild the base first. The base's hold miss of r25 stays on the pending list, since a fix to the base would change the revision's start database.
 
-The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) goes onto the base's routed database in the masking stage (flow/mask.tcl), which routes every signal net again and keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl), since the extraction rewrites every wire in memory and the stage keeps the clock wires as the router wrote them. The base's detailed route and timing scripts follow (flow/eco_route.tcl, flow/eco_timing.tcl); the detailed route sees the kept clock nets as special nets with their wires' shapes, so that it keeps clear of them, and puts the wires back unchanged (flow/clock_special.tcl). Between the two, a scripted clearing stage (flow/mask_clear.tcl) reads the router's last markers: each one between a kept clock wire and a signal net moves the new cell under it, and every cell off the kept clock nets whose own pin or obstruction on M1, V1 or M2 comes within spacing of a kept clock shape (which the router does not report) moves too, to a free place clear of the kept clock shapes on M1 and M2; their nets are routed again, and any other marker, or a marker or such a cell left, fails the stage. The post-route electrical fix (flow/eco_fix.tcl), which resizes the drivers of nets near the slew limit and routes the block again, is not part of the build: r26m's routed wires had no pin over 95% of the slew limit (the stage ran on them and found nothing to fix), and r28m's timing session found one slew driver to swap to SLVT and no pin over the limit after it. It ran in the build at commit 2e18314 (run r24m). The revision's sign-off runs from the patched copy (`signoff run signoff/mvr_eco.toml`), with `make eco-check` (macros, M8/M9 mesh, chains, moved and added cells and every clock net's wires against the base), the floorplan and scan check and the clock report on its final database.
+The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) goes onto the base's routed database in the masking stage (flow/mask.tcl), which routes every signal net again and keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl), since the extraction rewrites every wire in memory and the stage keeps the clock wires as the router wrote them. The base's detailed route and timing scripts follow (flow/eco_route.tcl, flow/eco_timing.tcl); the detailed route sees the kept clock nets as special nets with their wires' shapes, so that it keeps clear of them, and puts the wires back unchanged (flow/clock_special.tcl). Between the two, a scripted clearing stage (flow/mask_clear.tcl) reads the router's last markers: each one between a kept clock wire and a signal net moves the new cell under it, and every cell off the kept clock nets whose own pin or obstruction on M1, V1 or M2 comes within spacing of a kept clock shape (which the router does not report) moves too, to a free place clear of the kept clock shapes on M1 and M2; every signal net is then routed again from its guides among the kept clock wires, as in the route stage (the router stops on a pin with no access point where it is given nets that keep their wires), and any other marker, or a marker or such a cell left, fails the stage. The post-route electrical fix (flow/eco_fix.tcl), which resizes the drivers of nets near the slew limit and routes the block again, is not part of the build: r26m's routed wires had no pin over 95% of the slew limit (the stage ran on them and found nothing to fix), and r28m's timing session found one slew driver to swap to SLVT and no pin over the limit after it. It ran in the build at commit 2e18314 (run r24m). The revision's sign-off runs from the patched copy (`signoff run signoff/mvr_eco.toml`), with `make eco-check` (macros, M8/M9 mesh, chains, moved and added cells and every clock net's wires against the base), the floorplan and scan check and the clock report on its final database.
 
 ## RTL freeze
 
