@@ -57,3 +57,25 @@ Own checks
    reset_check: pass
    scan_shift: compile 20 s, simulation 1430 s, 3625 shift cycles
    scan_shift: all 8 chains shift on build/flow/final/mvr.v
+
+Sign-off timing checks
+----------------------
+
+``signoff run signoff/mvr.toml --only timing -j 8 --out build/signoff/base_timing`` on r29's final database::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+
+Worst slacks from the timing sessions' tables, r21's to the tenth of a picosecond::
+
+   func SS: setup +6.4 ps, hold +16.6 ps
+   func TT: setup +125.9 ps, hold +14.7 ps
+   func FF: setup +192.0 ps, hold +1.2 ps
+   shift: hold as in func at each corner (SS +16.6 ps, TT +14.7 ps, FF +1.2 ps)
+
+So the hold miss of r25 (design review W9) does not occur in the layout that the committed flow builds, and the
+pending list loses its row for it. The timing group's clocks, sdc, constrained and exceptions checks had not
+reported when this record was written, and r29's whole sign-off run (with rtl, drc, lvs, power, ir and the record
+row) has not been made; runs/signoff.csv stays r21's.

@@ -366,3 +366,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net; drc, lvs and routing pass
      - 178,352 logic cells (own check)
      - 25,985 (sign-off)
+   * - r29 (base built from an empty build folder by the committed flow; own checks; the sign-off's timing checks)
+     - 4d2cbfe RTL, 0831af0 flow
+     - final database in 2 h 36 min; floorplan and scan check, reset check and scan shift pass; the route and ECO stage give r21's figures (4,416 cells changed); ``signoff run --only timing``: slack, electrical, parasitics and corners pass; whole sign-off not run
+     - +6.4 (sign-off)
+     - 0
+     - +1.2 at FF, +14.7 at TT, +16.6 at SS (sign-off)
+     - 0 (stage 8)
+     - 0 router markers, no unrouted net (stage 11)
+     - 177,893 logic cells routed (161 in RVT)
+     - 26,129 (own check)
+   * - r29m (masking revision on r29; the clearing stage routes every signal net again from its guides)
+     - 4d2cbfe RTL with eco/rtl.patch, flow of this run's commit
+     - the first clearing stage stopped on DRT-1231 on a pin far from the moved cells; with every signal net routed again it moved 3 cells and left 0 markers; 4,422 of 4,427 clock nets keep r29's wire, 5 leaves routed again; own checks pass; 5 pins over the slew limit at SS on the stage's own extraction; whole sign-off not run
+     - +17.2 (stage 11)
+     - 0
+     - +5.3 at FF, +21.1 at SS (stage 11)
+     - 0 (stage)
+     - 0 router markers, no unrouted net (stage)
+     - 178,341 logic cells (own check)
+     - 26,183 (own check)

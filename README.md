@@ -28,9 +28,9 @@ One column for each revision. Base figures come from run r21 (RTL of commit 4d2c
 | rtl check | final netlist against the RTL | fail: 4,172 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass | fail: 4,154 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass |
 | power | | 108.6 mW at TT on the workload (an estimate: the SRAMs' share rests on their typical views) | 108.6 mW at TT on the workload (estimate) |
 
-Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The base's whole sign-off run on r21 ended SIGNOFF OPEN with rtl, the naming fault, as its only open check (signoff/pending, runs/r21_eco_se_split.rst); its own checks pass. r21's database was lost with an earlier machine; run r25 is the base as the committed flow rebuilds it from a clean checkout (runs/r25_base_clean_rebuild.rst), a layout of its own. Its own checks pass; its sign-off run was stopped for memory before its last checks, and had by then failed slack on one hold endpoint at FF by 0.3 ps, in both modes (the stage's own extraction read +2.2 ps), so the committed flow does not yet rebuild a base that meets hold (design review W9).
+Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The base's whole sign-off run on r21 ended SIGNOFF OPEN with rtl, the naming fault, as its only open check (signoff/pending, runs/r21_eco_se_split.rst); its own checks pass. r21's database was lost with an earlier machine. The committed flow now builds the base from a clean checkout as run r29 (runs/r29_base_clean_build.rst), whose route and ECO stage give r21's figures; its own checks pass, and the sign-off's timing checks on it (`signoff run signoff/mvr.toml --only timing`) pass with r21's slacks to the tenth of a picosecond (setup +6.4 ps at SS, hold +1.2 ps at FF). Its whole sign-off run has not been made. Run r25, an earlier clean build whose route parted from r29's before its ECO stage, missed hold at FF by 0.3 ps (design review W9).
 
-The masking revision r28m is built by the committed flow on r25's database and keeps the base's clock tree wire for wire: every core_clk and hclk net keeps r25's wire except the five leaves that gain its eight new flops (`make eco-check`). Its whole sign-off run ended SIGNOFF OPEN with rtl, the naming fault that the base shares, as its only open check; its own checks, clock report and views pass (runs/r28m_masking_cell_clear.rst). Its parts ran by hand with make's -o options, not as one `make signoff`, which would rebuild the base first. The base's hold miss of r25 stays on the pending list, since a fix to the base would change the revision's start database.
+The masking revision r28m was built on r25's database by the flow of commit 0c9cfff and keeps the base's clock tree wire for wire: every core_clk and hclk net keeps r25's wire except the five leaves that gain its eight new flops (`make eco-check`). Its whole sign-off run ended SIGNOFF OPEN with rtl, the naming fault that the base shares, as its only open check; its own checks, clock report and views pass (runs/r28m_masking_cell_clear.rst), and the table's figures are its. Its parts ran by hand with make's -o options. The committed flow, run from a clean checkout, builds run r29m on r29 (runs/r29m_masking_full_reroute.rst): its clearing stage routes every signal net again from its guides, since the router stopped on a pin with no access point when the other nets kept their wires. r29m's own checks pass (`make mask-own-checks`: 4,422 of 4,427 clock nets keep r29's wire, 5 leaves routed again; SLVT 17.7%; reset check; scan shift through all 8 chains), and its timing is met on the stage's own extraction (+17.2 ps setup at SS, +5.3 ps hold at FF), but that extraction leaves 5 pins of u_nbr_scan over the slew limit at SS (worst 341.6 ps against 320 ps). r29m's whole sign-off has not been run.
 
 The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) goes onto the base's routed database in the masking stage (flow/mask.tcl), which routes every signal net again and keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl), since the extraction rewrites every wire in memory and the stage keeps the clock wires as the router wrote them. The base's detailed route and timing scripts follow (flow/eco_route.tcl, flow/eco_timing.tcl); the detailed route sees the kept clock nets as special nets with their wires' shapes, so that it keeps clear of them, and puts the wires back unchanged (flow/clock_special.tcl). Between the two, a scripted clearing stage (flow/mask_clear.tcl) reads the router's last markers: each one between a kept clock wire and a signal net moves the new cell under it, and every cell off the kept clock nets whose own pin or obstruction on M1, V1 or M2 comes within spacing of a kept clock shape (which the router does not report) moves too, to a free place clear of the kept clock shapes on M1 and M2; every signal net is then routed again from its guides among the kept clock wires, as in the route stage (the router stops on a pin with no access point where it is given nets that keep their wires), and any other marker, or a marker or such a cell left, fails the stage. The post-route electrical fix (flow/eco_fix.tcl), which resizes the drivers of nets near the slew limit and routes the block again, is not part of the build: r26m's routed wires had no pin over 95% of the slew limit (the stage ran on them and found nothing to fix), and r28m's timing session found one slew driver to swap to SLVT and no pin over the limit after it. It ran in the build at commit 2e18314 (run r24m). The revision's sign-off runs from the patched copy (`signoff run signoff/mvr_eco.toml`), with `make eco-check` (macros, M8/M9 mesh, chains, moved and added cells and every clock net's wires against the base), the floorplan and scan check and the clock report on its final database.
 
@@ -74,6 +74,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
     make mask-eco      # the masking revision's synthesis, netlist patch and ECO stage on the routed base
     make views         # hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check
 
-`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. Run r25 built the base from an empty build folder to its final database in 2 hours 40 minutes (synthesis 4 minutes, placement 6, clock tree 11, global route 15, detailed route 46, the ECO stage 17, 43 and 15, the final database 1); the base's sign-off run takes 93 to 106 minutes at -j 8 (106 in r21), with the own checks beside it. The masking revision adds its synthesis and netlist patch (about 9 minutes in r25m), the base's extraction (2 minutes in r26m), its masking stage and detailed route (20 and 68 minutes in r27m), its clearing stage and timing (23 and 5 minutes in r28m) and its own sign-off run (89 to 147 minutes; 131 in r28m at -j 12), so `make signoff` takes about six and a half hours in all, a sum of parts rather than a measurement. build/ may be a link to a folder elsewhere; it is not part of the repository.
+`make test` is what CI runs (.ci/run). It takes about 20 minutes on 8 threads. `make signoff` has not been run as one command from a clean checkout, so its wall time is not measured. Run r29 built the base from an empty build folder to its final database in 2 hours 36 minutes (synthesis 4 minutes, placement 5, clock tree 11, global route 17, detailed route 44, the ECO stage 19, 46 and 10, the final database 1); the base's sign-off run takes 93 to 106 minutes at -j 8 (106 in r21), with the own checks beside it. The masking revision adds its synthesis and netlist patch (about 9 minutes), the base's extraction (2 minutes in r29m), its masking stage and detailed route (13 and 50 minutes in r29m), its clearing stage and timing (51 and 5 minutes in r29m) and its own sign-off run (89 to 147 minutes; 131 in r28m at -j 12), so `make signoff` takes about seven hours in all, a sum of parts rather than a measurement. build/ may be a link to a folder elsewhere; it is not part of the repository.
 
 The own checks of `make signoff` cover what the sign-off command does not measure, on each revision's final database: the floorplan and scan targets (`check-final`, `mask-check-final`), insertion delay, skew and the macro clock leads on the sign-off's parasitics (`clock-report`, `mask-clock-report`), a four-state reset simulation in Icarus (`reset-check`), a scan shift through every chain (`scan-shift`), and for the masking revision `make eco-check` against the base. The SDC sets no clock slew limit, so no clock slew script is needed. flow/eco.tcl repairs timing and slew on the routed database between detailed routing and the final views, with the extracted parasitics of the old wires, read into both corners, and placement estimates for every net that it makes or changes; it splits the clock leaves whose register clock pins see too slow an edge (flow/eco_leaves.tcl), gives the scan and input port endpoints a hold margin of their own (flow/eco_hold.tcl), adds useful skew where the clock tree's imbalance costs a register-to-register path its slack (flow/eco_skew.tcl), splits every scan enable leaf of more than 40 SE pins into strips on buffers of their own (flow/se_split.tcl), routes the whole block again globally and repairs setup once more on the guides' parasitics (11_eco_groute.odb); flow/eco_route.tcl routes it in detail in a session of its own, fails if a net is left without wires, writes the routed database (11_eco_route.odb) and only then extracts its parasitics into a SPEF file, since the extraction rewrites every wire in memory and drops the router's patches. flow/eco_timing.tcl reads the routed database and that SPEF file, swaps Vt on the failing setup paths, on the failing hold paths (one threshold slower a round, on to RVT, which only these swaps use, flow/rvt.tcl, and on a path with no cell left its launch flop) and on the drivers of pins within 5% of the slew limit (flow/eco_vt.tcl), which changes no wire, and writes 11_eco.odb; it fails if the router's patches are missing or change. The masking stage does the same scan enable split and setup repair on the guides around its own reroute of the signal nets, and uses the same two scripts after it. The masking revision's targets are in flow/mask.mk (`make mask-synth mask-patch mask-eco mask-final`) and flow/mask_checks.mk (`make eco-check`). runs/signoff.csv is written by `signoff run --record`, and runs/signoff_eco.csv is the masking revision's record, written by the same command in the patched copy (build/eco/src/runs/signoff.csv) and copied. signoff/mvr.power.toml is generated by `make power-sources` (scripts/gen_power_sources.tcl) from the power grid.
