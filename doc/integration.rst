@@ -220,7 +220,7 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The base as the committed flow builds it from a clean checkout (run r29) gives r21's figures, and the sign-off's timing checks on it pass with r21's slacks; run r25, an earlier clean build whose route differed, missed hold at FF by 0.3 ps on one endpoint in a sign-off run that was stopped before its end. The masking revision (run r28m) meets setup and hold at every corner in both modes (+6.6 ps setup at SS, +4.7 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew (54.7 ps) and the port register skew (58.8 ps at SS against 62.5 ps), keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, its static drop is within 2%, and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The pending list of the sign-off holds each miss with its figure.
+- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The base as the committed flow builds it from a clean checkout (run r29) gives r21's figures, and the sign-off's timing checks on it pass with r21's slacks; run r25, an earlier clean build whose route differed, missed hold at FF by 0.3 ps on one endpoint in a sign-off run that was stopped before its end. The masking revision (run r28m) meets setup and hold at every corner in both modes (+6.6 ps setup at SS, +4.7 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew (54.7 ps) and the port register skew (58.8 ps at SS against 62.5 ps), keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, its static drop is within 2%, and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision as the committed flow builds it (run r29m, on r29) misses the slew limit at SS on five pins of one net in u_nbr_scan (worst 341.6 ps against 320 ps, in the sign-off's electrical check); its whole sign-off has not been run. The pending list of the sign-off holds each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
 - The hand-off views of the base come from run r25's final database and the parasitics of the sign-off's extraction (``make views``), and their check passes; r21's and r24m's views were written the same way and passed their check, and are not kept. The masking revision's views come from r28m's final database and sign-off parasitics (``make views VIEWS_DIR=build/views_eco28 ...``, runs/r28m_masking_cell_clear.rst), and their check passes.

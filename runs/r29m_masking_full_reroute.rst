@@ -91,3 +91,55 @@ The final database (42 s), GDS and layout pictures followed.
 
 .. image:: img/r29m_final_layout.png
    :alt: routed layout of the masking revision, run r29m
+
+Own checks
+----------
+
+``make mask-own-checks`` on r29m's final database, beside the base's sign-off timing checks::
+
+   check_eco: pass macros: 12 in the base, 0 changed
+   check_eco: pass supply: M8/M9 shapes 5800 in the base, 5800 in the revision, 0 differ
+   check_eco: pass chains: lengths 3370 3370 3370 3370 3370 3370 3370 3370 (base 3369 3369 3369 3369 3369 3369 3369 3369), 0 scan flops off the chains
+   check_eco: pass moved: 8 existing cells moved, at most 300: _0789_; _0790_; u_cdf/_38482_; u_cdf/_38485_
+   check_eco: added 535 cells and 13 flops (planned about 130 gates and 7 flops), removed 100
+   check_eco: pass leaves: 13 new flops, 0 not on a clock driver of the base
+   check_eco: pass clock_wires: 4427 clock nets in the base, 4422 with the same wire, 5 leaves routed again for new flops, 0 changed
+   check_floorplan: pass utilization: 56.90% (cells 26183.3, macros 8097.0, L core 60247.0 um2), routed, fill and decap left out
+   check_floorplan: pass vt: SLVT 17.7% of 178341 cells (LVT 146594, RVT 176), limit 28%
+   check_floorplan: pass chains: lengths 3370 3370 3370 3370 3370 3370 3370 3370, 0 scan flops off the chains
+   check_floorplan: all checks pass on build/eco/flow/final/mvr.odb
+   reset_check: pass
+   scan_shift: all 8 chains shift on build/eco/flow/final/mvr.v
+
+Slew
+----
+
+The timing session's report of the routed wires (build/eco/flow/reports/11_eco_electrical.txt) has five pins over
+the 320 ps slew limit at SS, all C2 inputs in u_nbr_scan, and its Vt swaps leave them over::
+
+   u_nbr_scan/_27591_/C2                 320.00  341.61  -21.61 (VIOLATED)
+   u_nbr_scan/_27557_/C2                 320.00  341.60  -21.60 (VIOLATED)
+   u_nbr_scan/_27500_/C2                 320.00  339.87  -19.87 (VIOLATED)
+   u_nbr_scan/_27612_/C2                 320.00  334.13  -14.13 (VIOLATED)
+   u_nbr_scan/_27415_/C2                 320.00  327.56   -7.56 (VIOLATED)
+   eco_vt: 1 of 2 slew drivers to SLVT, 5 pins over 320.0 ps left
+
+A probe of the final database (outside the repository) finds all five on one net, u_nbr_scan/_11590_ (11 pins),
+driven by the BUFx2 u_nbr_scan/_27394_ (already SLVT) at 72.2 um 259.7 um, with loads out to 107.1 um 280.8 um;
+the cells are the base's, and the base r29 meets the slew limit at every corner at its sign-off's electrical check.
+The post-route electrical fix (flow/eco_fix.tcl), which resizes such
+drivers and routes again among the kept clock wires, is outside the build since r26m.
+
+The sign-off's electrical check on r29m (``signoff run signoff/mvr_eco.toml --only electrical -j 4 --out
+build/signoff/eco_electrical``, from the patched copy) gives the same five pins in its SS timing session, the
+worst at 341.6 ps, and none at TT or FF, and no capacitance miss::
+
+   u_nbr_scan/_27591_/C2                   0.320000    0.341614   -0.021614 (VIOLATED)
+
+The miss is on the pending list (mvr_eco:electrical).
+
+Not run
+-------
+
+r29m's whole sign-off (signoff/mvr_eco.toml), its clock report and its hand-off views were not run, and neither
+was ``make signoff`` as one command; the stages ran through make from an empty build folder, with no -o option.

@@ -30,7 +30,7 @@ One column for each revision. Base figures come from run r21 (RTL of commit 4d2c
 
 Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The base's whole sign-off run on r21 ended SIGNOFF OPEN with rtl, the naming fault, as its only open check (signoff/pending, runs/r21_eco_se_split.rst); its own checks pass. r21's database was lost with an earlier machine. The committed flow now builds the base from a clean checkout as run r29 (runs/r29_base_clean_build.rst), whose route and ECO stage give r21's figures; its own checks pass, and the sign-off's timing checks on it (`signoff run signoff/mvr.toml --only timing`) pass with r21's slacks to the tenth of a picosecond (setup +6.4 ps at SS, hold +1.2 ps at FF). Its whole sign-off run has not been made. Run r25, an earlier clean build whose route parted from r29's before its ECO stage, missed hold at FF by 0.3 ps (design review W9).
 
-The masking revision r28m was built on r25's database by the flow of commit 0c9cfff and keeps the base's clock tree wire for wire: every core_clk and hclk net keeps r25's wire except the five leaves that gain its eight new flops (`make eco-check`). Its whole sign-off run ended SIGNOFF OPEN with rtl, the naming fault that the base shares, as its only open check; its own checks, clock report and views pass (runs/r28m_masking_cell_clear.rst), and the table's figures are its. Its parts ran by hand with make's -o options. The committed flow, run from a clean checkout, builds run r29m on r29 (runs/r29m_masking_full_reroute.rst): its clearing stage routes every signal net again from its guides, since the router stopped on a pin with no access point when the other nets kept their wires. r29m's own checks pass (`make mask-own-checks`: 4,422 of 4,427 clock nets keep r29's wire, 5 leaves routed again; SLVT 17.7%; reset check; scan shift through all 8 chains), and its timing is met on the stage's own extraction (+17.2 ps setup at SS, +5.3 ps hold at FF), but that extraction leaves 5 pins of u_nbr_scan over the slew limit at SS (worst 341.6 ps against 320 ps). r29m's whole sign-off has not been run.
+The masking revision r28m was built on r25's database by the flow of commit 0c9cfff and keeps the base's clock tree wire for wire: every core_clk and hclk net keeps r25's wire except the five leaves that gain its eight new flops (`make eco-check`). Its whole sign-off run ended SIGNOFF OPEN with rtl, the naming fault that the base shares, as its only open check; its own checks, clock report and views pass (runs/r28m_masking_cell_clear.rst), and the table's figures are its. Its parts ran by hand with make's -o options. The committed flow, run from a clean checkout, builds run r29m on r29 (runs/r29m_masking_full_reroute.rst): its clearing stage routes every signal net again from its guides, since the router stopped on a pin with no access point when the other nets kept their wires. r29m's own checks pass (`make mask-own-checks`: 4,422 of 4,427 clock nets keep r29's wire, 5 leaves routed again; SLVT 17.7%; reset check; scan shift through all 8 chains), and its timing is met on the stage's own extraction (+17.2 ps setup at SS, +5.3 ps hold at FF), but 5 pins on one net of u_nbr_scan are over the slew limit at SS (worst 341.6 ps against 320 ps), on the stage's extraction and in the sign-off's electrical check (`signoff run signoff/mvr_eco.toml --only electrical` in the patched copy), a miss on the pending list (mvr_eco:electrical). r29m's whole sign-off has not been run.
 
 The reference masking revision is kept as patches on the base (eco/rtl.patch, eco/bench.patch). `make eco-src` applies them to a copy under build/eco/src, and `make eco-function` runs its bench there. Its netlist patch (scripts/eco_patch.py, 182 gates and 8 flops on 23 endpoints) goes onto the base's routed database in the masking stage (flow/mask.tcl), which routes every signal net again and keeps the wire of every core_clk and hclk net except the leaves that gain a new flop (flow/clock_wires.tcl). The base's wires are extracted for the stage's repair in a session of their own (flow/mask_spef.tcl), since the extraction rewrites every wire in memory and the stage keeps the clock wires as the router wrote them. The base's detailed route and timing scripts follow (flow/eco_route.tcl, flow/eco_timing.tcl); the detailed route sees the kept clock nets as special nets with their wires' shapes, so that it keeps clear of them, and puts the wires back unchanged (flow/clock_special.tcl). Between the two, a scripted clearing stage (flow/mask_clear.tcl) reads the router's last markers: each one between a kept clock wire and a signal net moves the new cell under it, and every cell off the kept clock nets whose own pin or obstruction on M1, V1 or M2 comes within spacing of a kept clock shape (which the router does not report) moves too, to a free place clear of the kept clock shapes on M1 and M2; every signal net is then routed again from its guides among the kept clock wires, as in the route stage (the router stops on a pin with no access point where it is given nets that keep their wires), and any other marker, or a marker or such a cell left, fails the stage. The post-route electrical fix (flow/eco_fix.tcl), which resizes the drivers of nets near the slew limit and routes the block again, is not part of the build: r26m's routed wires had no pin over 95% of the slew limit (the stage ran on them and found nothing to fix), and r28m's timing session found one slew driver to swap to SLVT and no pin over the limit after it. It ran in the build at commit 2e18314 (run r24m). The revision's sign-off runs from the patched copy (`signoff run signoff/mvr_eco.toml`), with `make eco-check` (macros, M8/M9 mesh, chains, moved and added cells and every clock net's wires against the base), the floorplan and scan check and the clock report on its final database.
 
