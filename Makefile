@@ -44,15 +44,20 @@ check-final: $(FINAL_DIR)/mvr.odb
 	@grep '^check_floorplan:' $(FLOW_DIR)/logs/check_final.log
 
 # SIGN-OFF
-# Both revisions, one after the other, since each routing stage and each sign-off run takes 17 to 35 GB. The base:
-# from a clean checkout to GDS through the ECO stage, then the sign-off command and the own checks. The checks that
-# need no extracted parasitics run beside the sign-off; the clock report reads its parasitics afterwards. Every step
-# runs, and the target fails if any of them failed.
+# Both revisions from a clean checkout. Their databases are built first, one stage at a time, since each detailed
+# route takes up to 33 GB (the masking revision's, run r29m) and nothing else fits beside it: the base to GDS through
+# the ECO stage, then the masking revision on it. The two sign-off runs then go side by side, with SIGNOFF_PAIR_JOBS
+# jobs each, and beside each its own checks that need no extracted parasitics; each clock report reads its
+# revision's parasitics afterwards. Every step runs, and the target fails if any of them failed.
+SIGNOFF_PAIR_JOBS ?= 7
 .PHONY: signoff signoff-base signoff-eco
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	@mkdir -p $(FLOW_DIR)/logs; status=0; \
+	$(MAKE) --no-print-directory final mask-final || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-base > $(FLOW_DIR)/logs/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-eco > $(FLOW_DIR)/logs/signoff_eco.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	cat $(FLOW_DIR)/logs/signoff_base.log $(FLOW_DIR)/logs/signoff_eco.log; \
 	exit $$status
 
 signoff-base: final

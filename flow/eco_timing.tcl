@@ -26,6 +26,7 @@ if {$patches == 0} {
     error "eco_timing: $::env(ECO_IN) has no router patches; it was written after an extraction"
 }
 puts "$tag: $patches router patches in the routed wires"
+rvt_check_timed $block
 
 # TIMING ON THE NEW WIRES
 # The file is read into both corners (see flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
@@ -43,6 +44,7 @@ puts "$tag: after vt swaps, [corner_summary ${tag}_11_eco_vt]"
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $dir/reports/11_eco_setup.txt
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $dir/reports/11_eco_hold.txt
 
+rvt_check_timed $block
 set left [count_patches $block]
 if {$left != $patches} {
     error "eco_timing: $left router patches before writing, $patches read"

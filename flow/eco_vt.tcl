@@ -92,8 +92,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
 # an SLVT AND4 that the setup repair had chosen; in run r19 the paths left at FF (-2.2 ps on 21 endpoints) had only
 # LVT cells, most of them hold buffers, which the step to LVT cannot slow. A slower threshold is slower at every
 # corner, so a swap stays only if the worst setup slack at each corner stays at or above vt_margin, or does not fall
-# where it was already lower. The stage's hold at FF read 2 ps better than the sign-off's in r12 and r13, so the
-# swaps aim at vt_hold_margin.
+# where it was already lower. The swaps aim at vt_hold_margin above the limit.
 #
 # A path with no logic cell left to slow (r19's worst at FF, u_nbr_scan/g_fill_list[2].g_entry[4].vector_q[4] to
 # g_read_list[2].mv_n[1][4], is a flop feeding a flop with no cell between) has its launch flop taken one threshold
@@ -101,13 +100,16 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
 # from it, so for flops and cells alike a swap stays only if, besides the setup rule, the total negative hold slack
 # at FF does not grow and no new pin goes over its slew limit (an RVT driver has no SLVT twin for the slew swaps
 # below). A trial on r17's sign-off parasitics took 177 cells to RVT and left that one flop-to-flop endpoint.
+# The XOR2, XNOR2 and HAxp5 cells stay at LVT, since this session cannot time their RVT twins at FF (flow/rvt.tcl);
+# with them left out, the stage times every cell as the sign-off does, one corner a session, and the margin is met
+# on the sign-off's figures.
 set vt_hold_margin 4.0
 
 proc vt_slower_twin {master_name} {
     if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
         return $twin
     }
-    if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin]} {
+    if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin] && [rvt_timed $twin]} {
         return $twin
     }
     return ""
@@ -221,6 +223,10 @@ set flops_slower [expr {([dict exists $to_slower "flop L"] ? [dict get $to_slowe
                         ([dict exists $to_slower "flop R"] ? [dict get $to_slower "flop R"] : 0)}]
 puts "eco_vt: $to_lvt cells to LVT and $to_rvt to RVT for hold, $flops_slower launch flops one threshold slower;\
       $kept_by_setup swaps taken back for setup, $kept_by_hold for hold or slew"
+set hold_short [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                             -slack_max $vt_hold_margin]]
+set hold_miss [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+puts "eco_vt: after the hold swaps, $hold_short endpoints under $vt_hold_margin ps, $hold_miss at or under 0 ps"
 
 # CLOCK LEAF BUFFERS
 # An endpoint that still misses after the data swaps is one whose clocks differ by more than its data path can give

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "build/flow/11_eco.odb"}]
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "build/flow/11_eco_fix.odb"}]
 set final [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/flow/final"}]
 read_stage $input
 set block [ord::get_db_block]

@@ -53,8 +53,46 @@ $(FLOW_DIR)/11_eco.odb: $(call stamp,$(FLOW_DIR)/11_eco_route.odb flow/corners.t
 	    ECO_OUT=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(FLOW_DIR))
 	@grep -E '^eco' $(FLOW_DIR)/logs/11_eco.log
 
+# POST-ROUTE ELECTRICAL FIX
+# If a pin is still over the slew or capacitance limit after the Vt swaps, the drivers of the pins over 95% of the
+# slew limit are resized and the block is routed again, globally (flow/eco_fix.tcl), in detail (flow/eco_route.tcl)
+# and timed with the Vt swaps (flow/eco_timing.tcl), in a folder of its own. With nothing to fix, each of the three
+# stages takes its input, and 11_eco_fix.odb is the timing stage's database.
+ECO_FIX := $(FLOW_DIR)/fix
+BASE_ECO_DB := $(FLOW_DIR)/11_eco_fix.odb
+eco_nothing_to_fix = grep -q '^eco 11_eco_fix: nothing to fix' $(ECO_FIX)/logs/11_eco_fix_groute.log
+
+$(ECO_FIX)/11_eco_fix_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/eco/11_eco.spef flow/corners.tcl \
+                                              flow/rvt.tcl flow/wire_patches.tcl flow/slew_resize.tcl flow/eco_fix.tcl \
+                                              constraints/mvr.sdc)
+	@mkdir -p $(ECO_FIX)/logs $(ECO_FIX)/reports
+	$(call run_stage,11_eco_fix_groute,flow/eco_fix.tcl,OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=eco \
+	    ECO_IN=$(FLOW_DIR)/11_eco.odb ECO_SPEF=$(FLOW_DIR)/eco/11_eco.spef ECO_OUT=$@ ECO_DIR=$(ECO_FIX))
+	@cp $(FLOW_DIR)/logs/11_eco_fix_groute.log $(ECO_FIX)/logs/11_eco_fix_groute.log
+	@grep -E '^eco' $(ECO_FIX)/logs/11_eco_fix_groute.log
+
+$(ECO_FIX)/11_eco_fix_route.odb: $(call stamp,$(ECO_FIX)/11_eco_fix_groute.odb flow/corners.tcl flow/eco_route.tcl \
+                                             flow/pin_access.tcl constraints/mvr.sdc)
+	@if $(eco_nothing_to_fix); then cp $(ECO_FIX)/11_eco_fix_groute.odb $@; \
+	    echo "eco 11_eco_fix_route: nothing to fix, input taken"; else \
+	    OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=eco ECO_IN=$(ECO_FIX)/11_eco_fix_groute.odb ECO_OUT=$@ \
+	    ECO_DIR=$(ECO_FIX) /usr/bin/time -f "11_eco_fix_route %e s" -o $(ECO_FIX)/logs/11_eco_fix_route.time \
+	    $(OPENROAD) flow/eco_route.tcl > $(ECO_FIX)/logs/11_eco_fix_route.log 2>&1 \
+	    || { tail -40 $(ECO_FIX)/logs/11_eco_fix_route.log; exit 1; }; \
+	    cat $(ECO_FIX)/logs/11_eco_fix_route.time; grep -E '^eco' $(ECO_FIX)/logs/11_eco_fix_route.log; fi
+
+$(BASE_ECO_DB): $(call stamp,$(ECO_FIX)/11_eco_fix_route.odb flow/corners.tcl flow/rvt.tcl flow/eco_timing.tcl \
+                             flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
+	@if $(eco_nothing_to_fix); then cp $(FLOW_DIR)/11_eco.odb $@; \
+	    echo "eco 11_eco_fix: nothing to fix, the timing stage's database taken"; else \
+	    ECO_TAG=eco ECO_IN=$(ECO_FIX)/11_eco_fix_route.odb ECO_OUT=$@ ECO_DIR=$(ECO_FIX) \
+	    /usr/bin/time -f "11_eco_fix %e s" -o $(ECO_FIX)/logs/11_eco_fix.time \
+	    $(OPENROAD) flow/eco_timing.tcl > $(ECO_FIX)/logs/11_eco_fix.log 2>&1 \
+	    || { tail -40 $(ECO_FIX)/logs/11_eco_fix.log; exit 1; }; \
+	    cat $(ECO_FIX)/logs/11_eco_fix.time; grep -E '^eco' $(ECO_FIX)/logs/11_eco_fix.log; fi
+
 .PHONY: eco
-eco: $(FLOW_DIR)/11_eco.odb
+eco: $(BASE_ECO_DB)
 
 # FINAL VIEWS AND GDS
 # The GDS merge streams the DEF with the platform's layer map and the kit's cell layouts; the SRAM abstracts have no
@@ -68,8 +106,8 @@ FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
 FINAL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(FINAL_DIR)/mvr.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
-	$(call run_stage,10_final,flow/final.tcl)
+$(FINAL_DIR)/mvr.odb: $(call stamp,$(BASE_ECO_DB) flow/corners.tcl flow/final.tcl)
+	$(call run_stage,10_final,flow/final.tcl,FINAL_INPUT=$(BASE_ECO_DB))
 	@grep -E '^final' $(FLOW_DIR)/logs/10_final.log
 
 $(FINAL_DIR)/mvr.gds: $(FINAL_DIR)/mvr.odb

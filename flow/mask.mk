@@ -48,7 +48,7 @@ mask-patch: $(MASK_DIR)/patch.tcl
 # ECO ON THE ROUTED BASE
 # The base's wires are extracted in a session of their own (flow/mask_spef.tcl), so that the masking stage keeps the
 # clock wires as the router wrote them.
-$(MASK_DIR)/eco/start.spef: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/mask_spef.tcl constraints/mvr.sdc)
+$(MASK_DIR)/eco/start.spef: $(call stamp,$(BASE_ECO_DB) flow/corners.tcl flow/mask_spef.tcl constraints/mvr.sdc)
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask start.spef"
 	@/usr/bin/time -f "start.spef %e s" -o $(MASK_DIR)/logs/start_spef.time \
@@ -58,7 +58,7 @@ $(MASK_DIR)/eco/start.spef: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl
 
 # The patch goes onto the base after its own post-route stage; every signal net and the clock leaves that gain a flop
 # are routed again. The router takes every core but one, as in the base.
-$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(FLOW_DIR)/11_eco.odb flow/corners.tcl flow/rvt.tcl flow/mask.tcl flow/se_split.tcl \
+$(MASK_DIR)/11_eco_groute.odb: $(call stamp,$(BASE_ECO_DB) flow/corners.tcl flow/rvt.tcl flow/mask.tcl flow/se_split.tcl \
                                            flow/clock_wires.tcl constraints/mvr.sdc $(MASK_DIR)/eco/start.spef) \
                                $(MASK_DIR)/patch.tcl
 	@mkdir -p $(MASK_DIR)/logs
@@ -86,11 +86,13 @@ $(MASK_DIR)/11_eco_route.odb: $(call stamp,$(MASK_DIR)/11_eco_groute.odb flow/co
 $(MASK_DIR)/reports/11_eco_drc.rpt $(MASK_DIR)/eco/11_eco.spef: $(MASK_DIR)/11_eco_route.odb ;
 
 # Markers that the route left between kept clock wires and the revision's new cells, and cells within spacing of a
-# kept clock shape, cleared by moving those cells and routing every signal net again from its guides among the kept
-# clock wires (flow/mask_clear.tcl); with nothing to clear the stage copies its inputs.
+# kept clock shape, cleared by moving those cells, and the drivers of pins over 95% of the slew limit resized, before
+# every signal net is routed again from its guides among the kept clock wires (flow/mask_clear.tcl); with nothing to
+# clear or resize the stage copies its inputs.
 $(MASK_DIR)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb $(MASK_DIR)/reports/11_eco_drc.rpt \
                                            $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl flow/mask_clear.tcl \
-                                           flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl)
+                                           flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl \
+                                           flow/rvt.tcl flow/slew_resize.tcl constraints/mvr.sdc)
 	@echo "flow: mask 11_eco_clear"
 	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco_route.odb \
 	    ECO_DRC=$(MASK_DIR)/reports/11_eco_drc.rpt ECO_SPEF_IN=$(MASK_DIR)/eco/11_eco.spef \
@@ -113,22 +115,48 @@ $(MASK_DIR)/11_eco.odb: $(call stamp,$(MASK_DIR)/11_eco_clear.odb flow/corners.t
 	@cat $(MASK_DIR)/logs/11_eco.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco.log
 
-# POST-ROUTE ELECTRICAL FIX, NOT IN THE BUILD
-# flow/eco_fix.tcl resizes the drivers of nets over 95% of the slew limit, or over the capacitance limit, on the
-# routed wires and routes the block again among the kept clock wires. The revision's layout (run r28m) has no such
-# net on its routed wires (worst slew at its sign-off 295.8 ps at SS, against 304 ps), so the stage is not part of
-# the build; it stays in the tree, and ran at commit 2e18314 (run r24m).
+# POST-ROUTE ELECTRICAL FIX
+# If a pin is still over the slew or capacitance limit after the Vt swaps, the clearing stage runs again on the
+# timing stage's database with no marker report (ECO_SLEW_TRIGGER=limit), resizes the drivers of the pins over 95%
+# of the slew limit and routes every signal net again, and the timing stage follows, in a folder of their own. With
+# nothing to fix, 11_eco_fix.odb is the timing stage's database.
+MASK_FIX := $(MASK_DIR)/fix
+mask_nothing_to_fix = grep -q '^mask 11_eco_clear: nothing to clear' $(MASK_FIX)/logs/11_eco_clear.log
+
+$(MASK_FIX)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco.odb $(MASK_DIR)/eco/11_eco_clear.spef flow/corners.tcl \
+                                          flow/mask_clear.tcl flow/pin_access.tcl flow/clock_wires.tcl \
+                                          flow/clock_special.tcl flow/rvt.tcl flow/slew_resize.tcl constraints/mvr.sdc)
+	@mkdir -p $(MASK_FIX)/logs $(MASK_FIX)/reports $(MASK_FIX)/eco
+	@echo "flow: mask 11_eco_fix_clear"
+	@OPENROAD_THREADS=$(ROUTE_CORES) ECO_TAG=mask ECO_IN=$(MASK_DIR)/11_eco.odb ECO_DRC= ECO_SLEW_TRIGGER=limit \
+	    ECO_SPEF_IN=$(MASK_DIR)/eco/11_eco_clear.spef ECO_OUT=$@ ECO_SPEF=$(MASK_FIX)/eco/11_eco_clear.spef \
+	    ECO_DIR=$(MASK_FIX) /usr/bin/time -f "11_eco_fix_clear %e s" -o $(MASK_FIX)/logs/11_eco_clear.time \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask_clear.tcl > $(MASK_FIX)/logs/11_eco_clear.log 2>&1 \
+	    || (tail -40 $(MASK_FIX)/logs/11_eco_clear.log; exit 1)
+	@cat $(MASK_FIX)/logs/11_eco_clear.time
+	@grep -E '^mask' $(MASK_FIX)/logs/11_eco_clear.log
+
+$(MASK_DIR)/11_eco_fix.odb: $(call stamp,$(MASK_FIX)/11_eco_clear.odb flow/corners.tcl flow/rvt.tcl \
+                                         flow/eco_timing.tcl flow/wire_patches.tcl flow/eco_vt.tcl constraints/mvr.sdc)
+	@echo "flow: mask 11_eco_fix"
+	@if $(mask_nothing_to_fix); then cp $(MASK_DIR)/11_eco.odb $@; \
+	    echo "mask 11_eco_fix: nothing to fix, the timing stage's database taken"; else \
+	    ECO_TAG=mask ECO_IN=$(MASK_FIX)/11_eco_clear.odb ECO_SPEF=$(MASK_FIX)/eco/11_eco_clear.spef ECO_OUT=$@ \
+	    ECO_DIR=$(MASK_FIX) /usr/bin/time -f "11_eco_fix %e s" -o $(MASK_FIX)/logs/11_eco_fix.time \
+	    openroad -no_init -exit -threads 8 flow/eco_timing.tcl > $(MASK_FIX)/logs/11_eco_fix.log 2>&1 \
+	    || { tail -40 $(MASK_FIX)/logs/11_eco_fix.log; exit 1; }; \
+	    cat $(MASK_FIX)/logs/11_eco_fix.time; grep -E '^mask' $(MASK_FIX)/logs/11_eco_fix.log; fi
 
 .PHONY: mask-eco
-mask-eco: $(MASK_DIR)/11_eco.odb
+mask-eco: $(MASK_DIR)/11_eco_fix.odb
 
 # FINAL VIEWS AND GDS
 MASK_FINAL := $(MASK_DIR)/final
 
-$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco.odb flow/corners.tcl flow/final.tcl)
+$(MASK_FINAL)/mvr.odb: $(call stamp,$(MASK_DIR)/11_eco_fix.odb flow/corners.tcl flow/final.tcl)
 	@mkdir -p $(MASK_DIR)/logs
 	@echo "flow: mask final"
-	@FINAL_INPUT=$(MASK_DIR)/11_eco.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
+	@FINAL_INPUT=$(MASK_DIR)/11_eco_fix.odb FINAL_DIR=$(MASK_FINAL) /usr/bin/time -f "final %e s" \
 	    -o $(MASK_DIR)/logs/10_final.time $(OPENROAD) flow/final.tcl > $(MASK_DIR)/logs/10_final.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/10_final.log; exit 1)
 	@cat $(MASK_DIR)/logs/10_final.time

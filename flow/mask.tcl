@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/rvt.tcl
-set start [expr {[info exists ::env(MASK_START)] ? $::env(MASK_START) : "build/flow/11_eco.odb"}]
+set start [expr {[info exists ::env(MASK_START)] ? $::env(MASK_START) : "build/flow/11_eco_fix.odb"}]
 set patch [expr {[info exists ::env(MASK_PATCH)] ? $::env(MASK_PATCH) : "build/eco/flow/patch.tcl"}]
 read_stage $start
 # The base's hold swaps leave RVT cells in its database.

@@ -2,7 +2,7 @@
 # What the sign-off's frozen check cannot name, between the routed base that the revision starts from and the
 # revision's final database: macro places, the M8/M9 mesh, scan chains, moved and added cells, and the wires of the
 # clock nets.
-ECO_CHECK_BASE ?= $(FLOW_DIR)/11_eco.odb
+ECO_CHECK_BASE ?= $(BASE_ECO_DB)
 ECO_CHECK_DB ?= build/eco/flow/final/mvr.odb
 ECO_CHECK_ENV = CHECK_BASE=$(ECO_CHECK_BASE) CHECK_DB=$(ECO_CHECK_DB)
 

@@ -22,9 +22,20 @@
 # spacing of a kept clock shape. With nothing to clear it writes its input unchanged and copies the route's SPEF
 # file.
 #
-# Environment: ECO_TAG (mask), ECO_IN (the routed database of flow/eco_route.tcl), ECO_DRC (its marker report),
-# ECO_SPEF_IN (its SPEF file), ECO_OUT (the database), ECO_SPEF (the SPEF file written), ECO_DIR (the flow folder).
+# The same stage is the revision's post-route electrical fix. The route among the kept clock wires can lengthen a
+# net that the revision did not touch (run r29m: u_nbr_scan/_11590_, driven by an SLVT BUFx2 with ten loads, at
+# 341.6 ps of slew at SS against the limit of 320 ps, where a threshold swap cannot help). So the stage also reads
+# the route's SPEF file, and the drivers of pins over 95% of the slew limit, or over the capacitance limit, are
+# resized (flow/slew_resize.tcl) and placed as the moved cells are, before every signal net is routed again. With
+# ECO_SLEW_TRIGGER=limit it resizes only if a pin is over the limit itself: so it runs a second time on the timing
+# stage's database (flow/mask.mk), with no marker report, and takes its input unless a pin is still over a limit.
+#
+# Environment: ECO_TAG (mask), ECO_IN (the routed database of flow/eco_route.tcl), ECO_DRC (its marker report, or
+# empty for none), ECO_SPEF_IN (its SPEF file), ECO_OUT (the database), ECO_SPEF (the SPEF file written), ECO_DIR
+# (the folder for reports), ECO_SLEW_TRIGGER (near, the default, or limit).
 source flow/corners.tcl
+source flow/rvt.tcl
+source flow/slew_resize.tcl
 foreach name {ECO_TAG ECO_IN ECO_DRC ECO_SPEF_IN ECO_OUT ECO_SPEF ECO_DIR} {
     if {![info exists ::env($name)]} {
         error "mask_clear: $name is not set"
@@ -32,7 +43,10 @@ foreach name {ECO_TAG ECO_IN ECO_DRC ECO_SPEF_IN ECO_OUT ECO_SPEF ECO_DIR} {
 }
 set tag $::env(ECO_TAG)
 set dir $::env(ECO_DIR)
+set trigger [expr {[info exists ::env(ECO_SLEW_TRIGGER)] ? $::env(ECO_SLEW_TRIGGER) : "near"}]
+file mkdir $dir/reports
 read_stage $::env(ECO_IN)
+read_rvt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/clock_wires.tcl
@@ -73,11 +87,16 @@ proc read_markers {path} {
     return $markers
 }
 
-if {![file exists $::env(ECO_DRC)]} {
-    error "mask_clear: no marker report $::env(ECO_DRC)"
+if {$::env(ECO_DRC) eq ""} {
+    set markers {}
+    puts "$tag: no marker report given"
+} else {
+    if {![file exists $::env(ECO_DRC)]} {
+        error "mask_clear: no marker report $::env(ECO_DRC)"
+    }
+    set markers [read_markers $::env(ECO_DRC)]
+    puts "$tag: [llength $markers] router markers in $::env(ECO_DRC)"
 }
-set markers [read_markers $::env(ECO_DRC)]
-puts "$tag: [llength $markers] router markers in $::env(ECO_DRC)"
 
 # The kept clock nets are the clock nets with a wire and no guide (flow/eco_route.tcl).
 # A cell on a kept clock net stays under its wire; a cell on a leaf that was routed again may move with it.
@@ -273,6 +292,22 @@ dict for {name conflict} $conflicts {
 }
 puts "$tag: [dict size $conflicts] cells off the kept clock nets come within spacing of a kept clock shape"
 
+# DRIVERS OVER THE SLEW LIMIT, on the route's extracted wires (flow/slew_resize.tcl). A resized cell on a kept
+# clock net would change the frozen tree: the stage fails on one.
+read_constraints_after_tree
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_IN)
+}
+set resized [slew_resize $tag $block $dir 11_eco_clear_slew $trigger]
+dict for {name masters} $resized {
+    if {[dict exists $on_kept $name]} {
+        error "mask_clear: resized cell $name is on a kept clock net"
+    }
+    if {![dict exists $movers $name]} {
+        dict set movers $name ""
+    }
+}
+
 if {![dict size $movers]} {
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
     file copy -force $::env(ECO_SPEF_IN) $::env(ECO_SPEF)
@@ -377,7 +412,8 @@ dict for {name clock} $movers {
     $inst setOrient $orient
     $inst setLocation $x $y
     lappend moved $name
-    puts "$tag: $name moved from $x0 $y0 to $x $y $orient (clear of $clock and every kept clock shape on M1 and M2\
+    set reason [expr {$clock eq "" ? "resized" : "clear of $clock"}]
+    puts "$tag: $name moved from $x0 $y0 to $x $y $orient ($reason; clear of every kept clock shape on M1 and M2\
           by [format %.3f [expr {double($gap) / $dbu}]] um)"
 }
 check_placement -verbose
@@ -470,7 +506,7 @@ set near [cell_conflicts $block $kept $bins]
 dict for {name conflict} $near {
     puts "$tag: after the route $name still has a pin or obstruction on [lindex $conflict 1]"
 }
-puts "$tag 11_eco_clear: [llength $moved] cells moved, $left router markers left, [llength $unrouted] nets with two\
+puts "$tag 11_eco_clear: [dict size $resized] drivers resized, [llength $moved] cells moved, $left router markers left, [llength $unrouted] nets with two\
       or more pins have no wires, [dict size $near] cells within spacing of a kept clock shape"
 
 # PARASITICS, after the database is written (flow/eco_route.tcl).

@@ -5,7 +5,7 @@
 #
 # Environment: MASK_START (the base's database, by default its post-route stage), MASK_SPEF (the file written).
 source flow/corners.tcl
-set start [expr {[info exists ::env(MASK_START)] ? $::env(MASK_START) : "build/flow/11_eco.odb"}]
+set start [expr {[info exists ::env(MASK_START)] ? $::env(MASK_START) : "build/flow/11_eco_fix.odb"}]
 set spef [expr {[info exists ::env(MASK_SPEF)] ? $::env(MASK_SPEF) : "build/eco/flow/eco/start.spef"}]
 read_stage $start
 file mkdir [file dirname $spef]
