@@ -88,7 +88,7 @@ $(MASK_DIR)/reports/11_eco_drc.rpt $(MASK_DIR)/eco/11_eco.spef: $(MASK_DIR)/11_e
 # Markers that the route left between kept clock wires and the revision's new cells, and cells within spacing of a
 # kept clock shape, cleared by moving those cells, and the drivers of pins over 95% of the slew limit resized, before
 # every signal net is routed again from its guides among the kept clock wires (flow/mask_clear.tcl); with nothing to
-# clear or resize the stage copies its inputs.
+# clear or resize the stage copies its inputs (Tcl's file copy keeps the input's date, hence the touch).
 $(MASK_DIR)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb $(MASK_DIR)/reports/11_eco_drc.rpt \
                                            $(MASK_DIR)/eco/11_eco.spef flow/corners.tcl flow/mask_clear.tcl \
                                            flow/pin_access.tcl flow/clock_wires.tcl flow/clock_special.tcl \
@@ -100,6 +100,7 @@ $(MASK_DIR)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco_route.odb $(MASK_D
 	    /usr/bin/time -f "11_eco_clear %e s" -o $(MASK_DIR)/logs/11_eco_clear.time \
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask_clear.tcl > $(MASK_DIR)/logs/11_eco_clear.log 2>&1 \
 	    || (tail -40 $(MASK_DIR)/logs/11_eco_clear.log; exit 1)
+	@touch $@ $(MASK_DIR)/eco/11_eco_clear.spef
 	@cat $(MASK_DIR)/logs/11_eco_clear.time
 	@grep -E '^mask' $(MASK_DIR)/logs/11_eco_clear.log
 
@@ -133,6 +134,7 @@ $(MASK_FIX)/11_eco_clear.odb: $(call stamp,$(MASK_DIR)/11_eco.odb $(MASK_DIR)/ec
 	    ECO_DIR=$(MASK_FIX) /usr/bin/time -f "11_eco_fix_clear %e s" -o $(MASK_FIX)/logs/11_eco_clear.time \
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/mask_clear.tcl > $(MASK_FIX)/logs/11_eco_clear.log 2>&1 \
 	    || (tail -40 $(MASK_FIX)/logs/11_eco_clear.log; exit 1)
+	@touch $@ $(MASK_FIX)/eco/11_eco_clear.spef
 	@cat $(MASK_FIX)/logs/11_eco_clear.time
 	@grep -E '^mask' $(MASK_FIX)/logs/11_eco_clear.log
 
