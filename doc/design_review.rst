@@ -177,7 +177,7 @@ Weaknesses found in the closure runs
 
 W1 to W3 were found after run r17 by trial timing sessions on its final database with the sign-off's SS and FF
 parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by probes of r20m's and r21m's databases
-(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst); W8 by reading the masking stage against the requirements after r24m, and by runs r25m to r28m (runs/r25m_masking_clock_kept.rst to runs/r28m_masking_cell_clear.rst); W9 by the sign-off run on r25, stopped before its end (runs/r25_base_clean_rebuild.rst).
+(runs/r21m_masking_se_split.rst); W7 by r23m's stage and sign-off, and probes of r21's and r23m's databases (its fix by run r24m, runs/r24m_masking_slew_fix.rst); W8 by reading the masking stage against the requirements after r24m, and by runs r25m to r28m (runs/r25m_masking_clock_kept.rst to runs/r28m_masking_cell_clear.rst); W9 by the sign-off run on r25, stopped before its end (runs/r25_base_clean_rebuild.rst); W10 by timing r29's worst hold endpoint in the ECO stage's session against the sign-off's path (runs/r30_make_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +221,8 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
    * - W7
      - The masking revision's whole reroute also moves the slew of logic nets outside the patch: on r21, net u_nbr_scan/_11590_ (an SLVT BUFx2 to 10 loads) went from 228.0 ps at its far pins on the base's route to 324.9 ps at SS (r23m), while its guides read 252 ps, and the timing session cannot speed an SLVT driver.
      - medium
-     - A post-route stage of the revision (flow/eco_fix.tcl, commit 2e18314) resizes the driver of each net with a pin over 95% of the slew limit on the routed wires, to bring it within 85% of the limit on the same wire (u_nbr_scan/_27394_ to BUFx4, 0.815), and routes the whole block again. A route of only the resized cell's nets, as the plan asks, was tried first on r23m's database (commit 3e5a512) and failed: DRT-1231 on untouched pins, then 494 markers against the kept wires after 64 iterations.
-     - r24m's sign-off: no slew or capacitance miss at any corner in either mode (worst slew 301.7 ps at SS; r23m: 3 pins over at SS, 324.9 ps). The plan's route of only the touched nets stays undone: the revision routes the whole block again, twice.
+     - The clearing stage after the revision's route (flow/mask_clear.tcl, commit 4bf12ca) reads the route's extracted wires and resizes the driver of each net with a pin over 95% of the slew limit, or over the capacitance limit, to the smallest stronger cell of its function and flavour that brings the net within 85% of the limit on the same wire (flow/slew_resize.tcl), places it clear of the kept clock shapes as it places the moved cells, and routes every signal net again; it runs once more after the timing session and routes again only if a pin is over a limit. The base's ECO stage has the same guard after its route (flow/eco_fix.tcl). From commit 2e18314 to 0c9cfff the resize was a stage of its own followed by a whole route (r24m), and from then to 4bf12ca it was outside the build, which left r29m 5 pins over the limit at SS (341.6 ps). A route of only the resized cell's nets was tried on r23m's database (commit 3e5a512) and failed: DRT-1231 on untouched pins, then 494 markers against the kept wires after 64 iterations.
+     - r24m's sign-off: no slew or capacitance miss (worst 301.7 ps at SS; r23m: 324.9 ps). r30m: the clearing stage took u_nbr_scan/_27394_ from BUFx2 to BUFx6f (0.838 of the limit on the route's wire) and one inverter from x1 to x2; r30m's whole sign-off (runs/r30_make_signoff.rst): no slew or capacitance pin over the limit at any corner in either mode, worst 288.7 ps at SS and 296.1 ps at FF (r29m: 341.6 ps at SS).
    * - W8
      - The masking stage and its post-route fix took the wire of every net but the supplies, so the masking revision r24m has the base's clock cells and places but none of its clock wires, against the requirement that the clock tree stay frozen after netlist freeze; the sign-off's frozen check compares cells, places and sinks and passed. Found by reading the stage against the requirements, after r24m.
      - high
@@ -231,5 +231,10 @@ parasitics, and by its sign-off; W4 by the clock report on r20; W5 and W6 by pro
    * - W9
      - The base as the committed flow rebuilds it (r25) misses hold at FF by 0.3 ps on one endpoint (g_lane[5].u_lane/look_comp_sum[0][8], from costs[8] of context 13), in both modes, in a sign-off run that was stopped for memory before its last checks; the stage's own extraction read +2.2 ps. r21, the base with a whole sign-off, met hold (+1.2 ps at FF).
      - medium
-     - Closed for the base that the committed flow builds. Run r29, built from a clean checkout, gives r21's route and ECO stage figures, and the sign-off's timing checks on it pass with hold +1.2 ps at FF, as r21's; r25's route parted from it before the ECO stage, and where was not found (runs/r29_base_clean_build.rst). The ECO stage's hold margin of 4 ps on its own extraction is unchanged, so a route that parts again may again miss by a fraction of a picosecond.
-     - r25's sign-off run, slack check (runs/r25_base_clean_rebuild.rst); r29's ``signoff run signoff/mvr.toml --only timing``, slack 36 of 36 items passed.
+     - Closed by W10's mend. The 2.5 to 2.8 ps by which the ECO stage's hold at FF stood above the sign-off's came from the RVT XOR2, XNOR2 and HAxp5 cells that the hold swaps had chosen, which the stage's two-corner session timed on the wrong fast arcs (W10): r25's missing endpoint and r29's worst (both g_lane[5].u_lane/look_comp_sum[0][8]) run through one such cell. With those cells left out of the swaps, the stage times every cell as the sign-off does, so the 4 ps that the swaps aim for is 4 ps at sign-off, whichever route the flow builds; where the swaps stop short of it, the stage's figure is the sign-off's.
+     - r25's sign-off run, slack check (runs/r25_base_clean_rebuild.rst); r29's ``--only timing`` (hold +1.2 ps at FF against the stage's +4.0 ps); r30's timing session on r29's route: +4.0 ps at FF, +4.00 ps in a session with the FF corner alone (runs/r30_make_signoff.rst); r30's whole sign-off: hold met at every corner in both modes, +4.0 ps at FF, the stage's figure.
+   * - W10
+     - The post-route timing session of both revisions timed RVT XOR2, XNOR2 and HAxp5 cells on the wrong fast-corner arcs. The kit's SIMPLE RVT FF Liberty is a later release than its SS file and adds a non-unate arc with no condition to these 7 cells; with both corners in one session, OpenSTA pairs each fast arc with the slow cell's arc in its place (STA-1111, 28 arcs), so such a cell read up to 7 ps slow at FF (r29: XNOR2x1 _0814_ of lane 5's comparison tree, 16.7 ps against 9.6 ps at sign-off). Found by timing the sign-off's worst hold endpoint of r29 in the stage's session and comparing it cell by cell with the sign-off's path.
+     - high
+     - The hold swaps take none of these cells to RVT, and the timing session fails on a database that holds one (flow/rvt.tcl, flow/eco_vt.tcl, commit 4bf12ca). The sign-off's own sessions, one corner each, are not affected. The views are written one corner a session (flow/views_model.tcl) and are not affected either.
+     - r30: the stage's worst FF hold +4.0 ps, a session with the FF corner alone +4.00 ps; r30's whole sign-off +4.0 ps at FF in both modes; r30m's stage +4.0 ps and its sign-off +4.0 ps at FF.

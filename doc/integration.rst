@@ -3,7 +3,7 @@ Integration notes for mvr
 
 Each of the transcoder's eight encoder pipelines holds one copy of ``mvr``. The block is a flat hard macro in ASAP7 with 12 SRAM macros, clocked at 800 MHz, on an L-shaped outline whose northeast quadrant is left to the motion-estimation reference cache. It ships in two revisions, the base and the reference masking revision. Both have the same outline and pins, and the masking revision keeps its base's power grid and clock tree; they differ only in the REF_MASK register and the result fields of masked references (Interface of mvr, Reference masking revision).
 
-Figures below come from run r21 for the base revision and from run r28m for the masking revision, each with its whole sign-off run, unless the text names another run. r21 is r17's layout with the ECO stage run again; its database was lost with an earlier machine. r28m is built by the committed flow on run r25, the base as that flow rebuilds it from a clean checkout, and keeps r25's clock tree wire for wire except the leaves that gain its new flops (see Clocks). Neither revision is signed off (see Estimates and open items).
+Figures below come from run r21 for the base revision and from run r28m for the masking revision, each with its whole sign-off run, unless the text names another run. r21 is r17's layout with the ECO stage run again; its database was lost with an earlier machine. r28m is built by the committed flow of its day on run r25. The revisions that the committed flow builds now are runs r30 and r30m (one ``make signoff``, runs/r30_make_signoff.rst); their figures are in Estimates and open items and in the README's targets table, and where a table below gives r30's or r30m's it names them. Neither revision is signed off (see Estimates and open items).
 
 Outline
 -------
@@ -85,6 +85,12 @@ The two clocks need no phase relation. The core_clk tree is built from the centr
    * - masking revision, run r28m (on r25)
      - 438.5 to 574.5 ps, mean 502.1 ps
      - 273.3 to 358.4 ps, mean 312.2 ps
+   * - base, run r30 (one make signoff at commit 4bf12ca)
+     - 444.6 to 576.5 ps, mean 506.7 ps
+     - 276.5 to 363.1 ps, mean 314.9 ps
+   * - masking revision, run r30m (on r30)
+     - 439.0 to 574.5 ps, mean 502.8 ps
+     - 273.0 to 359.5 ps, mean 312.7 ps
 
 The base's ECO stage clocks three registers later on purpose (two BUFx2 each, flow/eco_skew.tcl), splits in two the clock leaves whose register clock pins see too slow an edge, each half on a buffer of the same size fed from the same net (flow/eco_leaves.tcl), and after the route takes to SLVT the clock gates of the four snapshot RAMs (for the edge at their macro clock pins) and the leaf buffers of registers whose clock edge is slow or whose arrival at SS is more than 55 ps after the mean (flow/eco_vt.tcl), so that every register on a port path is within 62.5 ps of the mean. The masking revision keeps the base's clock cells at their places and the wire of every core_clk and hclk net, except the five leaves that gain its eight new flops, which are routed again (flow/clock_wires.tcl); ``make eco-check`` compares every clock net's wire with the base's (r28m against r25: 4,422 of 4,427 nets with the same wire, 5 leaves routed again for new flops, 0 changed). Its insertion delays are within 6 ps of r25's (the clock report on each run's parasitics from the sign-off's extraction), since the signal wires beside the tree, and so the coupling that the extraction gives the clock wires, are new. The timing models carry the insertion delay in their arcs from core_clk and hclk, so the chip does not add it again.
 
@@ -220,8 +226,8 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. In the base (run r21) setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +1.2 ps hold at FF), the slew and capacitance limits are met at every corner, the static drop is within 2% on both rails, every register clock pin is within 60 ps at TT (worst 55.2 ps), the port registers are within 62.5 ps of the mean clock arrival (57.2 ps at SS), and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The base as the committed flow builds it from a clean checkout (run r29) gives r21's figures, and the sign-off's timing checks on it pass with r21's slacks; run r25, an earlier clean build whose route differed, missed hold at FF by 0.3 ps on one endpoint in a sign-off run that was stopped before its end. The masking revision (run r28m) meets setup and hold at every corner in both modes (+6.6 ps setup at SS, +4.7 ps hold at FF), the slew and capacitance limits at every corner, the register clock slew (54.7 ps) and the port register skew (58.8 ps at SS against 62.5 ps), keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, its static drop is within 2%, and drc, lvs and routing pass; the rtl check fails on register names, its only open check. The masking revision as the committed flow builds it (run r29m, on r29) misses the slew limit at SS on five pins of one net in u_nbr_scan (worst 341.6 ps against 320 ps, in the sign-off's electrical check); its whole sign-off has not been run. The pending list of the sign-off holds each miss with its figure.
+- Neither revision is signed off. Runs r30 (the base) and r30m (the masking revision) are one ``make signoff`` at commit 4bf12ca (runs/r30_make_signoff.rst), on a build folder that held run r29's base stages up to its ECO stage's detailed route; ``make signoff`` has not been run from an empty build folder. In r30, setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 311.4 ps at SS), and drc, lvs, routing, power and ir pass; the rtl check fails on register names, and its sign-off ended SIGNOFF OPEN (rtl only). In r30m, setup and hold are met at every corner in both modes (+5.6 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 296.1 ps at FF, 288.7 ps at SS), it keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, and drc, lvs, routing and power pass; the rtl check fails on register names, and its sign-off ended SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list was started and had not reported when this was landed), with rtl open. The figures of the tables above name the runs that made them; those of r21, r25 and r28m were not measured again on r30 and r30m, except where a table names r30 or r30m. The pending list of the sign-off holds each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
-- The hand-off views of the base come from run r25's final database and the parasitics of the sign-off's extraction (``make views``), and their check passes; r21's and r24m's views were written the same way and passed their check, and are not kept. The masking revision's views come from r28m's final database and sign-off parasitics (``make views VIEWS_DIR=build/views_eco28 ...``, runs/r28m_masking_cell_clear.rst), and their check passes.
-- The masking revision's layout r28m starts from run r25's database. Its masking stage added 591 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and 6 existing instances moved (``make eco-check``). Its sign-off freezes the pins, pin order, outline, clock tree cells and the M8/M9 layers against that database, and ``make eco-check`` compares the macro places, the M8/M9 mesh, the scan chains, the moved and added cells and every clock net's wire.
+- The hand-off views come from run r30's and r30m's final databases and the parasitics of their sign-off runs' extraction (``make views VIEWS_DIR=build/views30`` and ``make views VIEWS_DIR=build/views_eco30 VIEWS_DB=build/eco/flow/final/mvr.odb VIEWS_GDS=build/eco/flow/final/mvr.gds VIEWS_SPEF_DIR=build/eco/src/build/signoff/mvr_eco/parasitics``), one corner a session, and their check passes on both (697 ports, 343 obstructions, 11 view files each). The port table's model figures are those of r25's and r28m's views; r30's and r30m's views were not read for it.
+- The masking revision's layout r30m starts from run r30's database. Its masking stage added 536 cells and 13 flops (five of the flops are base registers renamed after the patched synthesis) and removed 100, and 10 existing instances moved (``make eco-check``), two of them drivers that the clearing stage resized for slew. Its sign-off freezes the pins, pin order, outline, clock tree cells and the M8/M9 layers against that database, and ``make eco-check`` compares the macro places, the M8/M9 mesh, the scan chains, the moved and added cells and every clock net's wire (4,422 of 4,427 with r30's wire, 5 leaves routed again for new flops).

@@ -386,3 +386,23 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 0 router markers, no unrouted net (stage)
      - 178,341 logic cells (own check)
      - 26,183 (own check)
+   * - r30 (base: one make signoff; hold swaps keep XOR2, XNOR2 and HAxp5 off RVT; post-route electrical guard)
+     - 4d2cbfe RTL, 4bf12ca flow
+     - ECO stage's timing session on r29's route, nothing to fix for slew; whole sign-off SIGNOFF OPEN (rtl only); own checks and views pass
+     - +6.4 (sign-off)
+     - 0
+     - +4.0 at FF, +14.7 at TT, +16.6 at SS (sign-off; stage +4.0 at FF)
+     - 0 (stage 8)
+     - 0 router markers, no unrouted net (stage 11); drc passes
+     - 177,893 logic cells routed (145 in RVT)
+     - 26,129 (own check)
+   * - r30m (masking revision on r30; the clearing stage resizes slew drivers)
+     - 4d2cbfe RTL with eco/rtl.patch, 4bf12ca flow
+     - clearing stage: 2 drivers resized (u_nbr_scan/_27394_ BUFx2 to BUFx6f), 5 cells moved, 0 markers; nothing to fix after timing; whole sign-off SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list was started and had not reported when this was landed), with rtl open; own checks, eco-check and views pass
+     - +5.6 (sign-off)
+     - 0
+     - +4.0 at FF, +13.6 at TT, +18.9 at SS (sign-off)
+     - 0 (stage)
+     - 0 router markers, no unrouted net (stage); drc passes
+     - 178,342 logic cells (own check)
+     - 26,183 (own check)

@@ -6,7 +6,7 @@ mvr,core_area_um2,80740.1
 mvr,die_area_um2,81972.3
 mvr,excepted_endpoints,390
 mvr,exceptions,14
-mvr,hold_slack_ns,0.001176
+mvr,hold_slack_ns,0.004004
 mvr,max_delays_ns,1.25
 mvr,period_ns,1.25
 mvr,power_mw,108.579
