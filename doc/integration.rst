@@ -226,7 +226,7 @@ The hand-off holds the GDS, a LEF abstract, Liberty views at SS and FF written o
 Estimates and open items
 ------------------------
 
-- Neither revision is signed off. Runs r30 (the base) and r30m (the masking revision) are one ``make signoff`` at commit 4bf12ca (runs/r30_make_signoff.rst), on a build folder that held run r29's base stages up to its ECO stage's detailed route; ``make signoff`` has not been run from an empty build folder. In r30, setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 311.4 ps at SS), and drc, lvs, routing, power and ir pass; the rtl check fails on register names, and its sign-off ended SIGNOFF OPEN (rtl only). In r30m, setup and hold are met at every corner in both modes (+5.6 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 296.1 ps at FF, 288.7 ps at SS), it keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, and drc, lvs, routing and power pass; the rtl check fails on register names, and its sign-off ended SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list was started and had not reported when this was landed), with rtl open. The figures of the tables above name the runs that made them; those of r21, r25 and r28m were not measured again on r30 and r30m, except where a table names r30 or r30m. The pending list of the sign-off holds each miss with its figure.
+- Neither revision is signed off. Runs r30 (the base) and r30m (the masking revision) are one ``make signoff`` at commit 4bf12ca (runs/r30_make_signoff.rst), on a build folder that held run r29's base stages up to its ECO stage's detailed route; ``make signoff`` has not been run from an empty build folder. In r30, setup and hold are met at every corner in both modes (+6.4 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 311.4 ps at SS), and drc, lvs, routing, power and ir pass; the rtl check fails on register names, and its sign-off ended SIGNOFF OPEN (rtl only). In r30m, setup and hold are met at every corner in both modes (+5.6 ps setup at SS, +4.0 ps hold at FF), the slew and capacitance limits are met at every corner (worst 296.1 ps at FF, 288.7 ps at SS), it keeps the base's pins, outline, clock cells and wires and M8/M9 layers ([frozen] and ``make eco-check`` pass), its SLVT share is 17.7%, and drc, lvs, routing and power pass; the rtl check fails on register names, and its sign-off ended SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list: PASS, 13 of 13 items), with rtl open. The figures of the tables above name the runs that made them; those of r21, r25 and r28m were not measured again on r30 and r30m, except where a table names r30 or r30m. The pending list of the sign-off holds each miss with its figure.
 - The SRAM views are typical only. Paths through the SRAMs carry a 10% derate, and every Liberty figure and power figure that rests on them is an estimate, as is the 3.5 mW per SRAM in the drop.
 - The bump pads are a model, not the chip's bump map.
 - The hand-off views come from run r30's and r30m's final databases and the parasitics of their sign-off runs' extraction (``make views VIEWS_DIR=build/views30`` and ``make views VIEWS_DIR=build/views_eco30 VIEWS_DB=build/eco/flow/final/mvr.odb VIEWS_GDS=build/eco/flow/final/mvr.gds VIEWS_SPEF_DIR=build/eco/src/build/signoff/mvr_eco/parasitics``), one corner a session, and their check passes on both (697 ports, 343 obstructions, 11 view files each). The port table's model figures are those of r25's and r28m's views; r30's and r30m's views were not read for it.

@@ -164,7 +164,10 @@ The masking revision's, from the patched copy (``signoff run signoff/mvr_eco.tom
 
 Its electrical check failed on the pending list alone: "nothing fails under the pending row mvr_eco:electrical:
 remove the row". Every slew and capacitance item passed; the row, written for r29m's miss, is removed in the commit
-that lands this record. ``signoff run signoff/mvr_eco.toml --only electrical`` with the new list, in the patched copy, was started and had not reported when this was landed.
+that lands this record. ``signoff run signoff/mvr_eco.toml --only electrical -j 8 --out build/signoff/eco_electrical30`` with the new list, in the patched copy (2,117 s)::
+
+   PASS  electrical   13 of 13 items passed, 2117 s
+   SIGNOFF PARTIAL mvr_eco (not signed off): 1 passed
 
 Worst slacks from the timing sessions' tables (func; shift gives the same hold at each corner)::
 

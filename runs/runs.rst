@@ -398,7 +398,7 @@ One row per run that decided something. Timing is at the slow corner with the co
      - 26,129 (own check)
    * - r30m (masking revision on r30; the clearing stage resizes slew drivers)
      - 4d2cbfe RTL with eco/rtl.patch, 4bf12ca flow
-     - clearing stage: 2 drivers resized (u_nbr_scan/_27394_ BUFx2 to BUFx6f), 5 cells moved, 0 markers; nothing to fix after timing; whole sign-off SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list was started and had not reported when this was landed), with rtl open; own checks, eco-check and views pass
+     - clearing stage: 2 drivers resized (u_nbr_scan/_27394_ BUFx2 to BUFx6f), 5 cells moved, 0 markers; nothing to fix after timing; whole sign-off SIGNOFF FAIL, its electrical check failing only on the stale pending row for r29m's slew miss, since removed (the electrical check alone on r30m with the new list: PASS, 13 of 13 items), with rtl open; own checks, eco-check and views pass
      - +5.6 (sign-off)
      - 0
      - +4.0 at FF, +13.6 at TT, +18.9 at SS (sign-off)

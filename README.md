@@ -28,7 +28,7 @@ One column for each revision. Base figures come from run r30 and the masking rev
 | rtl check | final netlist against the RTL | fail: 4,172 of 26,475 registers and 256 macro inputs, a naming fault; equiv and gate simulation pass | fail: 4,134 of 26,555 registers and 256 macro inputs, the same naming fault; equiv and gate simulation pass |
 | power | | 108.6 mW at TT on the workload (an estimate: the SRAMs' share rests on their typical views) | 108.6 mW at TT on the workload (estimate) |
 
-Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The table's figures come from runs r30 (the base) and r30m (the masking revision), one `make signoff` at commit 4bf12ca in a clean work tree (runs/r30_make_signoff.rst). That run rebuilt every stage whose inputs the commit changed: the base from its ECO stage's timing session on, on run r29's route (r29 was built from an empty build folder at commit 0831af0 with the same scripts, runs/r29_base_clean_build.rst), and the whole masking revision after its synthesis. `make signoff` has not been run from an empty build folder. The base's sign-off ended SIGNOFF OPEN, with rtl, the naming fault on the pending list, as its only open check (27 checks passed); the masking revision's ended SIGNOFF FAIL: 26 checks passed, rtl open on the pending list, and electrical failed only because the pending list still held its row for r29m's slew miss, under which nothing failed; that row is now removed, and the electrical check alone on r30m with the new list was started and had not reported when this was landed. Both revisions' own checks pass (`check-final`, `reset-check`, `scan-shift`, `mask-own-checks` with `make eco-check`), and so do both sets of hand-off views (`make views`, from each revision's final database and its sign-off's parasitics).
+Neither revision is signed off, and release 1.0 has not been made, since `signoff run --release` needs every check passed. The table's figures come from runs r30 (the base) and r30m (the masking revision), one `make signoff` at commit 4bf12ca in a clean work tree (runs/r30_make_signoff.rst). That run rebuilt every stage whose inputs the commit changed: the base from its ECO stage's timing session on, on run r29's route (r29 was built from an empty build folder at commit 0831af0 with the same scripts, runs/r29_base_clean_build.rst), and the whole masking revision after its synthesis. `make signoff` has not been run from an empty build folder. The base's sign-off ended SIGNOFF OPEN, with rtl, the naming fault on the pending list, as its only open check (27 checks passed); the masking revision's ended SIGNOFF FAIL: 26 checks passed, rtl open on the pending list, and electrical failed only because the pending list still held its row for r29m's slew miss, under which nothing failed; that row is now removed, and the electrical check, run again alone on r30m with the new list (`signoff run signoff/mvr_eco.toml --only electrical`), passes 13 of 13 items, so rtl is its only open check. Both revisions' own checks pass (`check-final`, `reset-check`, `scan-shift`, `mask-own-checks` with `make eco-check`), and so do both sets of hand-off views (`make views`, from each revision's final database and its sign-off's parasitics).
 
 The post-route repair of both revisions now works on the sign-off's figures. The timing session's Vt swaps take no XOR2, XNOR2 or HAxp5 cell to RVT, since a session with both corners times those RVT cells on the wrong fast-corner arcs (design review W10); on r30 the stage's worst hold at FF (+4.0 ps) is the sign-off's (+4.0 ps), where r29's stage read +4.0 ps and its sign-off +1.2 ps. After the last route, a pin still over the slew or capacitance limit has its driver resized and the block routed again; in r30m the clearing stage took the driver of r29m's slew miss, u_nbr_scan/_27394_, from BUFx2 to BUFx6f, and the worst slew at SS is 288.7 ps against r29m's 341.6 ps.
 
